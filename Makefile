@@ -15,11 +15,12 @@ SETTINGS := flow/settings.tcl flow/pin_order.txt $(SDC)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 CONFIG := signoff/kinver_ec.toml
 
-.PHONY: all synth floorplan pdn place cts groute route finish views \
+.PHONY: all synth floorplan pdn place cts groute route eco finish views \
         checks check-floorplan check-fanout check-fanout-placed check-clock-gates check-balance \
-        check-scan-shift check-reset-x \
+        check-scan-shift check-reset-x check-clock-tree \
+        check-floorplan-routed check-fanout-routed check-balance-routed \
         selftests check-fanout-selftest check-clock-gates-selftest check-balance-selftest \
-        check-scan-shift-selftest check-reset-x-selftest \
+        check-scan-shift-selftest check-reset-x-selftest check-clock-tree-selftest \
         early ci ci-function vectors-current signoff model-cases clean
 
 all: finish
@@ -32,6 +33,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 finish: $(BUILD)/8_final.odb
 
 # The lane count is kept in a file that changes only with its value, so a new LANES reruns synthesis.
@@ -62,7 +64,10 @@ $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl $(SETTINGS)
 $(BUILD)/7_route.odb: $(BUILD)/6_groute.odb flow/route.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/7_route.log flow/route.tcl
 
-$(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl $(SETTINGS)
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl $(SETTINGS)
+	$(OPENROAD) -log $(REPORTS)/7_eco.log flow/eco.tcl
+
+$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb flow/finish.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/8_finish.log flow/finish.tcl
 
 # HAND-OFF VIEWS
@@ -88,7 +93,8 @@ $(VIEWS)/kinver_ec_%.lib: $(BUILD)/8_final.odb $(VIEWS)/kinver_ec.lef flow/views
 	VIEW=$* $(OPENROAD) -log $(REPORTS)/9_views_$*.log flow/views.tcl
 
 # OWN CHECKS
-checks: check-floorplan check-fanout check-fanout-placed check-clock-gates check-balance check-scan-shift check-reset-x
+checks: check-floorplan check-fanout check-fanout-placed check-clock-gates check-balance check-scan-shift check-reset-x \
+        check-clock-tree check-floorplan-routed check-fanout-routed check-balance-routed
 
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) -log $(REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
@@ -117,10 +123,29 @@ check-reset-x: rtl/files.f $(RTL)
 	@mkdir -p $(REPORTS)
 	OUTPUT_DIR=$(BUILD)/reset_x bash scripts/reset_x_check.sh 2>&1 | tee $(REPORTS)/check_reset_x.log
 
+# ROUTED DESIGN
+CLOCK_DESIGN ?= $(BUILD)/8_final.odb
+
+check-clock-tree: $(CLOCK_DESIGN)
+	@mkdir -p $(REPORTS)
+	DESIGN=$< BUILD_DIR=$(BUILD) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/check_clock_tree.log
+
+check-floorplan-routed: $(BUILD)/8_final.odb
+	@mkdir -p $(REPORTS)
+	FLOORPLAN_ODB=$< $(OPENROAD) -log $(REPORTS)/check_floorplan_routed.log scripts/check_floorplan.tcl
+
+check-fanout-routed: $(BUILD)/8_final.odb
+	@mkdir -p $(REPORTS)
+	DESIGN=$< $(OPENROAD) -log $(REPORTS)/check_fanout_routed.log scripts/check_fanout.tcl
+
+check-balance-routed: $(BUILD)/8_final.odb flow/stages.tcl
+	@mkdir -p $(REPORTS)
+	DESIGN=$< BUILD_DIR=$(BUILD) $(OPENROAD) -log $(REPORTS)/check_balance_routed.log scripts/check_balance.tcl
+
 # Each check is run once on an input that it must reject, and the run passes only if the
 # check fails with its own verdict, not with a crash.
 selftests: check-fanout-selftest check-clock-gates-selftest check-balance-selftest \
-           check-scan-shift-selftest check-reset-x-selftest
+           check-scan-shift-selftest check-reset-x-selftest check-clock-tree-selftest
 
 check-fanout-selftest: $(BUILD)/1_synth.v
 	! DESIGN=$< FANOUT_LIMIT=4 $(OPENROAD) scripts/check_fanout.tcl > $(REPORTS)/check_fanout_selftest.log 2>&1
@@ -170,6 +195,17 @@ check-reset-x-selftest: rtl/files.f $(RTL)
 	grep -q '^FAIL reset x: tx_tvalid is x' $(REPORTS)/check_reset_x_selftest.log
 	@echo "PASS reset_x_check rejects tx_valid_q without reset"
 
+# CI builds no clock tree, so the placed database is given. A window of 1 ps must be missed, and
+# the verdict must be the window's own.
+CLOCK_SELFTEST_DESIGN ?= $(BUILD)/4_place.odb
+
+check-clock-tree-selftest: $(CLOCK_SELFTEST_DESIGN)
+	@mkdir -p $(REPORTS)
+	! DESIGN=$< BUILD_DIR=$(BUILD)/clock_tree_selftest CLOCK_WINDOW_NS=0.001 $(OPENROAD) scripts/clock_report.tcl \
+	  > $(REPORTS)/check_clock_tree_selftest.log 2>&1
+	grep -q '^FAIL clock tree: .*, [-+][0-9.]* ns against 0.001 ns$$' $(REPORTS)/check_clock_tree_selftest.log
+	@echo "PASS clock_report rejects a clock window of 1 ps"
+
 # SIGN-OFF
 early: $(BUILD)/4_place.odb
 	signoff run $(CONFIG) --early $< --out build/signoff/early
@@ -185,12 +221,15 @@ vectors-current:
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,goals --out build/signoff/ci
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) finish views
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full || status=1; \
-	$(MAKE) -k checks || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) 2>&1 | tee $(REPORTS)/signoff.log || status=1; \
+	$(MAKE) -k checks SCAN_STAGE=8_final || status=1; \
 	exit $$status
 
 # MODEL

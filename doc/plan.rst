@@ -577,7 +577,25 @@ edge.
 
 The memories block Metal1 to Metal4, so Metal5 is the only horizontal layer over them. Every signal net therefore
 avoids crossing a memory column where it can, and the scan chains are ordered in narrow columns above the ladder for
-the same reason.
+the same reason. The nets that must cross (lane sums, tap read data, control copies and clock branches) use crossing
+channels in the power grid, described below.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock is built as one tree from its port, with a leaf cluster of at most 8 sinks within 60 um, since the kit's
+fanout limit of 8 holds on clock nets too, and a buffer every 100 um. The clock gates and the memories' clock pins are
+the tree's macro sinks and are clustered in fours within the same 60 um, so that no leaf net spans a memory column. Two
+corrections follow the tree builder:
+
+- A net that still drives more than 8 loads has its loads split by position between new buffers of the driver's size.
+- A clock buffer whose loads all lie on one side of a memory column is moved to that side. The builder places buffers
+  at tree nodes that can fall over a column, and the legalizer would move each to the nearer side, so that a chain of
+  delay buffers could cross a column several times.
+
+The tree balances the memories' clock pins with the lane and port registers. The project's clock report gives the
+insertion delay of each group at both corners and holds each memory clock pin, and the mean of the port registers,
+within 0.5 ns of the mean of the lane registers.
 
 Power grid
 ~~~~~~~~~~
@@ -587,6 +605,12 @@ between, and are the block's supply pins. The strips and the gap between A_0 and
 pitch, so a VDD strap crosses every tap memory's array supply. Their Metal4 supply bars run east and west under the
 straps and are joined to them by via stacks. The bin memories' Metal4 bars run north and south, so Metal5 stripes
 20.16 um apart cross them and join the straps. No signal goes above Metal5, and nothing is drawn on TopMetal2.
+
+The via stacks over a tap memory stand at every bar under every strap, and their Metal5 pads leave almost no horizontal
+track over the column. The stacks are therefore left out in crossing channels 22 um tall every 50 um along each
+column, where Metal5 is free from one strip to the next. Half of each memory's via stacks stay (68 of 136 on
+``VDD!``, 34 of 68 on ``VDDARRAY!`` and 72 of 136 on ``VSS!`` in ``3_pdn.log``), so every supply pin keeps its
+connection.
 
 Budgets
 -------

@@ -8,11 +8,141 @@ estimate_parasitics -placement
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most and
 # the root is buffered every 100 um. No non-default rule, because repair_timing after the tree
-# can stop with ODB-0445 on one.
+# can stop with ODB-0445 on one. The memories and clock gates form the tree's macro sinks, which
+# the tree builder otherwise clusters in fours across the whole die (a diameter of 1,589 um in
+# run r10): such a leaf net has to cross the memory columns, where the supply via stacks leave
+# almost no horizontal track, and came out 2 to 3 mm long after routing. They are clustered
+# within the register cluster diameter instead.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
+
+# CLOCK FANOUT
+# The tree builder can leave 16 loads on the root buffer of a gated tree (run r10), against the
+# kit's fanout limit of 8. The loads of such a net are split, by position, between new buffers
+# of the driver's size, which adds the same stage in front of every load.
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $clock_fanout_limit} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set groups [expr {([llength $loads] + $clock_fanout_limit - 1) / $clock_fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set pins {}
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member load_x load_y iterm
+      lappend pins [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      incr x $load_x
+      incr y $load_y
+    }
+    set dbu [$block getDefUnits]
+    set name "clksplit_${split_buffers}"
+    insert_buffer -buffer_cell [$master getName] -net [get_nets [string map {\\ ""} [$net getName]]] -load_pins $pins \
+      -location [list [expr {$x / double([llength $members]) / $dbu}] [expr {$y / double([llength $members]) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr split_buffers
+  }
+}
+puts "clock fanout: $split_buffers buffers added"
+
+# CLOCK BUFFERS BESIDE THEIR LOADS
+# The tree builder puts buffers at tree nodes that can lie over a tap memory column, and the
+# legalizer then moves each to the nearer side, so a chain of delay buffers could cross a column
+# several times (run r10: four crossings on the way to a tap memory, 0.6 ns each at the fast
+# corner). A clock buffer whose loads all lie on one side of a column is moved to that side,
+# from the leaves up, until no buffer moves. Columns closer than a leaf cluster count as one.
+# Loads are taken at their pins, because a memory's clock pin lies on the face of the column
+# that it serves.
+set walls {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set box [$inst getBBox]
+    lappend walls [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set walls [lsort -integer -index 0 $walls]
+set merged {}
+foreach wall $walls {
+  lassign $wall x1 x2 y1 y2
+  if {[llength $merged] > 0 && $x1 - [lindex $merged end 1] < [expr {$cts_cluster_diameter * [$block getDefUnits]}]} {
+    lset merged end 1 [expr {max([lindex $merged end 1], $x2)}]
+  } else {
+    lappend merged $wall
+  }
+}
+set walls $merged
+
+proc column_side {x y} {
+  set side 0
+  foreach wall $::walls {
+    lassign $wall x1 x2 y1 y2
+    if {$y < $y1 || $y > $y2} {
+      return -1
+    }
+    if {$x >= $x2 || ($x > $x1 && $x - $x1 > $x2 - $x) } {
+      incr side
+    }
+  }
+  return $side
+}
+
+set core [$block getCoreArea]
+set margin [expr {round(($macro_halo + 1) * [$block getDefUnits])}]
+set moved_buffers 0
+for {set pass 0} {$pass < 20} {incr pass} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set own [column_side $x $y]
+    if {$own < 0} {
+      continue
+    }
+    set sides {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm ne $output} {
+        lappend sides [column_side [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2]]
+      }
+    }
+    set sides [lsort -unique $sides]
+    if {[llength $sides] != 1 || $sides == -1 || $sides == $own} {
+      continue
+    }
+    set left [expr {$sides == 0 ? [$core xMin] : [lindex $walls [expr {$sides - 1}] 1] + $margin}]
+    set right [expr {$sides == [llength $walls] ? [$core xMax] : [lindex $walls $sides 0] - $margin}]
+    set right [expr {$right - [[$inst getMaster] getWidth]}]
+    $inst setLocation [expr {min(max($x, $left), $right)}] $y
+    incr moved
+  }
+  incr moved_buffers $moved
+  if {$moved == 0} {
+    break
+  }
+}
+puts "clock buffers moved beside their loads: $moved_buffers in [expr {$pass + 1}] passes"
 
 # Port budgets are taken from the built tree, so the SDC is read again before any repair.
 set ::clock_tree_built 1

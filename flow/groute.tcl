@@ -10,11 +10,44 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+proc summary {stage} {
+  set summary ""
+  foreach command {{report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min}} {
+    tee -quiet -variable ::line $command
+    append summary $::line
+  }
+  puts "$stage\n$summary"
+  return $summary
+}
+
 # GLOBAL ROUTE
 # No macro extension: it took every routing cell over and beside the memories out of the count,
-# although Metal5 there carries only the supply via stacks. The few overflows that remain are left
-# to the detailed router, which works on the real tracks, and the congestion report keeps them.
-global_route -congestion_report_file $report_dir/6_groute_congestion.rpt -verbose -allow_congestion
+# although Metal5 there carries only the supply via stacks. A few cells over capacity would be left
+# to the detailed router and stay in the congestion report.
+global_route -congestion_report_file $report_dir/6_groute_congestion_first.rpt -verbose -allow_congestion
+estimate_parasitics -global_routing
+set first [summary "before repair, on global-route parasitics"]
+
+# TIMING REPAIR ON GLOBAL-ROUTE PARASITICS
+# Nets between the lane strips run round the memory columns, so they are longer than placement
+# estimated (run r10: -4.70 ns setup after routing on a tree that met at placement). Slew and
+# capacitance are repaired first, then setup, each followed by legalization and an incremental
+# route of the nets that moved. Hold is left to the clock tree stage and the ECO on the routed
+# database, because each hold buffer here reroutes its nets globally, and one hold pass at this
+# stage had not ended after 20 minutes.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+optimize_mirroring
+global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion.rpt
+check_placement -verbose
+global_connect
 
 # ANTENNAS
 # Repair waits for the detailed routes. Here its reroute of some 13,800 nets stopped with GRT-0232,
@@ -25,14 +58,11 @@ check_antennas -report_file $report_dir/6_groute_antennas.txt
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack > $report_dir/6_groute_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack > $report_dir/6_groute_hold.txt
-set summary ""
-foreach command {{report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min}} {
-  tee -quiet -variable ::line $command
-  append summary $::line
-}
-puts $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_groute_electrical.txt
+set final [summary "after repair, on the final global routes"]
+tee -quiet -variable ::area report_design_area
 set report [open $report_dir/6_groute.txt w]
-puts $report $summary
+puts $report "before repair\n$first\nafter repair\n$final$::area"
 close $report
 
 write_stage 6_groute

@@ -90,6 +90,39 @@ add_pdn_connect -grid bin_memories -layers [list Metal5 $supply_layer]
 
 pdngen
 
+# CROSSING CHANNELS
+# Horizontal Metal5 is the only layer that crosses a tap memory column, and the via stacks from
+# the memory's supply bars up to the TopMetal1 straps leave almost no track free over it, so the
+# lane strips could only reach each other round the foot of the columns. The stacks are left out
+# in narrow bands along each column, which keeps most bars of every supply pin connected.
+set channel_pitch [expr {round($memory_channel_pitch * $dbu)}]
+set channel_height [expr {round($memory_channel_height * $dbu)}]
+set removed 0
+foreach inst $tap_memories {
+  set box [$inst getBBox]
+  set channels {}
+  for {set centre [expr {[$box yMin] + $channel_pitch}]} {$centre < [$box yMax] - $channel_pitch / 2} {incr centre $channel_pitch} {
+    lappend channels [expr {$centre - $channel_height / 2}] [expr {$centre + $channel_height / 2}]
+  }
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox xMax] <= [$box xMin] || [$sbox xMin] >= [$box xMax]} {
+          continue
+        }
+        foreach {bottom top} $channels {
+          if {[$sbox yMin] < $top && [$sbox yMax] > $bottom} {
+            odb::dbSBox_destroy $sbox
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "PDN crossing channels: $removed vias removed over [llength $tap_memories] tap memories"
+
 # CHECKS
 set failures {}
 foreach inst [concat $tap_memories $bin_memories] {

@@ -56,10 +56,11 @@ set aspect_ratio 1.6
 set core_margin_x 10.08
 set core_margin_y 11.34
 
-# Outline, typed in at RTL freeze from the figures that floorplan.tcl prints. Left empty, the
-# outline is derived from the netlist.
-set die_width  {}
-set die_height {}
+# Outline, fixed at RTL freeze from the figures that floorplan.tcl derives from the netlist
+# (2_floorplan.txt: 658,859 um2 of cells after scan and 361,396 um2 of memories at 54%, 1.6:1).
+# Emptied, the outline is derived again.
+set die_width  1759.20
+set die_height 1111.32
 
 set west_band_width 120
 set minimum_south_band 200
@@ -82,6 +83,8 @@ set strap_width 2.2
 set strap_pitch 30.24
 set memory_strap_width 2.0
 set memory_strap_pitch 20.16
+set memory_channel_pitch 50
+set memory_channel_height 22
 set ir_drop_limit_pct 3.0
 
 # PLACEMENT
@@ -105,6 +108,8 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+set cts_macro_cluster_size 4
+set clock_fanout_limit 8
 set cts_buffer_distance 100
 set setup_margin 0.05
 set hold_margin 0.10
@@ -115,6 +120,11 @@ set top_signal_layer Metal5
 set supply_layer TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
+set antenna_rounds 3
+
+# ECO
+# The kit's RC rules for extraction, read where the installed flow keeps them
+set rcx_rules [file join [from_env FLOW_HOME /opt/orfs/flow] platforms/ihp-sg13g2/IHP_rcx_patterns.rules]
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

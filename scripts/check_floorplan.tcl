@@ -59,7 +59,7 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend loads $inst
-      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -81,13 +81,20 @@ set core [$block getCoreArea]
 set tap_memories {}
 set bin_memories {}
 set cells {}
+set diodes {}
+set spacers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set type [[$inst getMaster] getType]
   if {$master eq $tap_master} {
     lappend tap_memories $inst
   } elseif {$master eq $bin_master} {
     lappend bin_memories $inst
-  } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+  } elseif {$type eq "CORE_ANTENNACELL"} {
+    lappend diodes $inst
+  } elseif {$type eq "CORE_SPACER"} {
+    incr spacers
+  } else {
     lappend cells $inst
   }
 }
@@ -111,6 +118,9 @@ foreach inst [concat $cells $tap_memories $bin_memories] {
   set used [expr {$used + [area [corners [$inst getBBox]]]}]
 }
 lappend notes [format "utilization now %.1f%%" [expr {100 * $used / [area [corners $core]]}]]
+if {$spacers > 0 || [llength $diodes] > 0} {
+  lappend notes "$spacers fill and decap cells and [llength $diodes] antenna diodes left out of utilization"
+}
 set ratio [expr {double([$die dx]) / [$die dy]}]
 lappend notes [format "die %.2f x %.2f um, %.2f:1" [um [$die dx]] [um [$die dy]] $ratio]
 if {abs($ratio - $aspect_ratio) > 0.1 * $aspect_ratio} {
@@ -189,7 +199,7 @@ foreach inst [concat $tap_memories $bin_memories] {
     [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]] [$inst getName]
 }
 set intruders 0
-foreach inst $cells {
+foreach inst [concat $cells $diodes] {
   if {![$inst isPlaced]} {
     continue
   }

@@ -4,10 +4,15 @@ design = "design.json"
 # Some 50,000 cells flat with eight SRAMs, two clocks and two modes, so every tool gets a longer time-out.
 patience = 4
 
+# The build folder is a variable, so that a kept run can be judged while the flow builds the next
+# one (signoff run ... -D build=build/NAME).
+[vars]
+build = "build/kinver_ec"
+
 [files]
-synth = "build/kinver_ec/1_synth.v"
-odb = "build/kinver_ec/8_final.odb"
-gds = "build/kinver_ec/8_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/8_final.odb"
+gds = "$build/8_final.gds"
 
 # MODES
 [[mode]]

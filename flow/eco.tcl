@@ -1,0 +1,134 @@
+source flow/settings.tcl
+
+open_stage $build_dir/7_route.odb 1
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc summary {stage} {
+  set summary ""
+  foreach command {{report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min}} {
+    tee -quiet -variable ::line $command
+    append summary $::line
+  }
+  puts "$stage\n$summary"
+  return $summary
+}
+
+# PARASITICS
+# The kit's flow gives one rules model, so both corners take its nominal figures. Nets that the
+# repair adds or changes are estimated from placement until they are routed.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/7_route.spef
+read_spef $build_dir/7_route.spef
+set before [summary "routed, extracted"]
+
+# REPAIR
+# Fill comes out so that new and resized cells find room. Cells that the repair leaves as they
+# were are locked through legalization, so that only the repair's own cells move.
+remove_fillers
+set footprint [dict create]
+foreach inst [$block getInsts] {
+  dict set footprint [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  dict set connections [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 10
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+proc unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::footprint $name] &&
+    [dict get $::footprint $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net that gained or lost a pin, or that reaches a new, moved or resized
+# cell, are removed, so that the incremental routes reach the pins as they now are.
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched [$net getId] $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {[unchanged $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getId] $net
+    }
+  }
+}
+set rerouted 0
+dict for {id net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: [dict size $touched] nets on changed cells, $rerouted routed nets cleared"
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+
+# DETAILED ROUTE AND ANTENNAS
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+set violations [check_antennas -report_file $report_dir/7_eco_antennas.txt]
+for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+  set violations [check_antennas -report_file $report_dir/7_eco_antennas.txt]
+  puts "antenna round $round: $violations nets left"
+}
+
+# TIMING
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/7_eco.spef
+read_spef $build_dir/7_eco.spef
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack > $report_dir/7_eco_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack > $report_dir/7_eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_electrical.txt
+set after [summary "after the ECO, extracted"]
+set report [open $report_dir/7_eco.txt w]
+puts $report "routed, extracted\n$before\nafter the ECO, extracted\n$after"
+close $report
+
+write_stage 7_eco
