@@ -102,7 +102,11 @@ dict for {id net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets on changed cells, $rerouted routed nets cleared"
-global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+# Overflow removal stops after five rounds and leaves any remainder to the detailed router: with
+# the default fifty rounds, a trial on the congested routes of run r10 had not ended after
+# 35 minutes.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $report_dir/7_eco_congestion.rpt
 
 # DETAILED ROUTE AND ANTENNAS
 filler_placement $fill_cells

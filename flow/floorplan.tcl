@@ -125,19 +125,19 @@ foreach inst [$block getInsts] {
 # feeds, up to the next flop, port or memory.
 set lane_area [dict create]
 set pending {}
-# The loop delay line feeds only lane 0, each lane's control copies feed only that lane, and each
-# partial lane sum adds the two lanes of one strip, so they join those lanes' cones. The estimate
-# stage and its queue go with lane 0, at the foot of the first strip, next to the cancellation path.
+# The loop delay line feeds only lane 0 and each lane's control copies feed only that lane, so they
+# join those lanes' cones. Both partial lane sums go with lane 0, beside the estimate stage and its
+# queue at the foot of the first strip, next to the cancellation path. The second strip's
+# accumulators then cross the memory columns into a single adder, whereas with its partial sum in
+# its own strip the deeper estimate stage took the crossing (run r11: -2.8 ns against -0.6 ns at
+# global route after repair).
 proc lane_of {name} {
   if {[regexp $::lane_regexp $name -> lane] || [regexp {^u_mac_ctrl\.g_lane\\?\[(\d+)} $name -> lane]} {
     return $lane
   }
-  if {[string match u_loop_delay.* $name] || [string match u_lane_sum.partial_low_* $name] ||
+  if {[string match u_loop_delay.* $name] || [string match u_lane_sum.partial_* $name] ||
       [string match u_lane_sum.estimate_* $name]} {
     return 0
-  }
-  if {[string match u_lane_sum.partial_high_* $name]} {
-    return 2
   }
   return ""
 }
