@@ -19,12 +19,17 @@ proc summary {stage} {
 }
 
 # PARASITICS
-# The kit's flow gives one rules model, so both corners take its nominal figures. Nets that the
-# repair adds or changes are estimated from placement until they are routed.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/7_route.spef
-read_spef $build_dir/7_route.spef
+# The kit's flow gives one rules model, so both corners take its nominal figures. Extraction
+# leaves wires that the detailed router rejects (DRT-1010, non-orthogonal wire), so it runs in a
+# session of its own. Nets that the repair adds or changes are estimated from placement until
+# they are routed.
+proc extract {stage} {
+  set ::env(STAGE) $stage
+  set ::env(BUILD_DIR) $::build_dir
+  exec openroad -exit -no_init -threads $::threads -log $::report_dir/${stage}_extract.log flow/extract.tcl 2>@1
+  read_spef $::build_dir/$stage.spef
+}
+extract 7_route
 set before [summary "routed, extracted"]
 
 # REPAIR
@@ -123,10 +128,10 @@ for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
   puts "antenna round $round: $violations nets left"
 }
 
+write_stage 7_eco
+
 # TIMING
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/7_eco.spef
-read_spef $build_dir/7_eco.spef
+extract 7_eco
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack > $report_dir/7_eco_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack > $report_dir/7_eco_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_electrical.txt
@@ -134,5 +139,3 @@ set after [summary "after the ECO, extracted"]
 set report [open $report_dir/7_eco.txt w]
 puts $report "routed, extracted\n$before\nafter the ECO, extracted\n$after"
 close $report
-
-write_stage 7_eco
