@@ -147,3 +147,19 @@ flow step that covers the row, and its state in the run named in the README.
      - minor
      - The specification now gives the exact sum during the change, and the bench models it.
      - bench ``test=apb_reset`` (every loop delay from 2 to 17 on a running history)
+   * - F4
+     - Over a tap memory the supply via stacks stand at every bar under every strap, so no horizontal track crosses a
+       column. Nets between the strips ran round the foot of the columns, and after routing the worst setup path
+       (second strip to the estimate stage) missed by 5.4 ns.
+     - serious
+     - The via stacks are left out in channels 22 um tall every 50 um along each column, and slew, capacitance and
+       setup are repaired on the global routes.
+     - run record r11, global-route timing
+   * - F5
+     - The tree builder clustered the memories' and clock gates' clock pins across 1,589 um, and the legalizer moved
+       buffers placed over a column to either side. A chain of delay buffers crossed the columns four times, and a
+       memory's clock pin arrived 3.3 ns after the flops that drive its inputs.
+     - serious
+     - Macro sinks are clustered within 60 um, and every clock buffer whose loads lie on one side of a column is moved
+       to that side.
+     - clock tree report (``make check-clock-tree``) and sign-off hold, run records r11 and r12

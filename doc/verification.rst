@@ -412,6 +412,25 @@ functional periods. ``rst_n`` and ``presetn`` are asserted from the start and re
 ``*_tlast``, ``apb_pready``, ``apb_pslverr`` and ``scan_out``. ``rx_tready``, ``tap_tready`` and ``car_tready`` must
 also rise in that time, so that a design stuck in reset cannot pass.
 
+Clock tree
+~~~~~~~~~~
+
+``scripts/clock_report.tcl`` loads a database with both corners and the functional SDC, with clocks propagated, and
+takes parasitics by what the database holds: extracted from detailed routes with the kit flow's RC rules, else from
+global routes, else from placement. It reports the late rise arrival at every clock pin, grouped into lane registers,
+port registers (an input port reaches the D pin, or the Q pin reaches an output port, through combinational cells),
+other registers, each memory clock pin and the clock gates, with the skew over registers and memories, for each clock
+and corner. It fails when a memory clock pin, or the mean of the port registers, lies more than 0.5 ns from the mean of
+the lane registers at either corner, or when a clock or one of those groups is missing. The individual port registers
+are left to the sign-off clock check.
+
+Routed design
+~~~~~~~~~~~~~
+
+The floorplan, fanout and balance checks also run on the finished database (``make check-floorplan-routed``,
+``check-fanout-routed`` and ``check-balance-routed``). There the floorplan check leaves fill and antenna diodes out of
+the strip utilization, and the balance check times the built tree on extracted parasitics.
+
 Results
 ~~~~~~~
 
