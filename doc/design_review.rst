@@ -33,7 +33,7 @@ flow step that covers the row, and its state in the run named in the README.
      - One binary phase register per lane drives 60 to 120 select inputs, and synthesis merges copies fed by one signal.
      - serious
      - One-hot phase, accumulator restart and bank-select copies per lane, kept through synthesis.
-     - fanout check on the synthesized netlist (CI) and on the placed design
+     - fanout check on the synthesized netlist (CI), the placed and the finished design: at most 44 in r13
    * - R4
      - An APB swap request can fire while the update is writing back and install a bank of mixed generations, and a
        packet can overwrite taps that APB wrote and that returned OKAY.
@@ -78,25 +78,25 @@ flow step that covers the row, and its state in the run named in the README.
      - SRAM input hold at the slow corner is about 1.05 ns, so a fast-only hold repair leaves misses at slow.
      - serious
      - Hold is repaired at both corners, with about 0.8 ns of delay budgeted on each SRAM input net.
-     - sign-off hold at slow and fast
+     - sign-off hold at slow and fast: met in r13 (+0.317 ns slow, +0.058 ns fast)
    * - R11
      - Counting storage paths as stages makes the 1.3 ns balance impossible without padding logic.
      - serious
      - Only pipeline banks of the computation are stages. History, hop, loop delay and estimate queue registers are
        storage.
-     - balance check on the placed design, from the specification's stage list
+     - balance check on the placed and finished design, from the specification's stage list: 0.845 ns in r13
    * - R12
      - The west edge carries 110 pins, and the outline from the estimates is 1,778 × 1,111 um.
      - minor
      - Both figures corrected.
-     - floorplan check (pin sides and utilization)
+     - floorplan check (pin sides and utilization): fails in r13 on ``bin_tready`` and ``bin_tlast``, listed open
    * - S1
      - The flag that tells the ``pclk`` domain the core is in reset asserts asynchronously. If the state register sees it
        at one edge and the ``apb_pready`` register does not, an outstanding access never completes.
      - serious
      - The asynchronously asserting stage only catches short pulses. Its output passes through ``kec_sync`` on the
        receiving clock before any state machine uses it.
-     - bench ``test=core_reset`` and ``test=apb_reset``; crossing check at sign-off
+     - bench ``test=core_reset`` and ``test=apb_reset``; sign-off crossings pass in r13
    * - S2
      - ``presetn`` while APB owns the shadow bank leaves it owned, so tap packets wait forever after the reset.
      - serious
@@ -120,7 +120,7 @@ flow step that covers the row, and its state in the run named in the README.
      - serious
      - The holding registers have no reset, are loaded before the request and stay unchanged until the acknowledge or
        the end of the copy.
-     - crossing structure at sign-off, bench ``test=apb_reset``
+     - sign-off crossings pass in r13, bench ``test=apb_reset``
    * - S6
      - A swap request kept through a core reset swaps in a half-written bank at the first symbol boundary.
      - serious
@@ -154,7 +154,7 @@ flow step that covers the row, and its state in the run named in the README.
      - serious
      - The via stacks are left out in channels 22 um tall every 50 um along each column, and slew, capacitance and
        setup are repaired on the global routes.
-     - run record r11, global-route timing
+     - run records r11 and r13: no global-route overflow, setup -0.584 ns at sign-off (open)
    * - F5
      - The tree builder clustered the memories' and clock gates' clock pins across 1,589 um, and the legalizer moved
        buffers placed over a column to either side. A chain of delay buffers crossed the columns four times, and a
@@ -162,4 +162,4 @@ flow step that covers the row, and its state in the run named in the README.
      - serious
      - Macro sinks are clustered within 60 um, and every clock buffer whose loads lie on one side of a column is moved
        to that side.
-     - clock tree report (``make check-clock-tree``) and sign-off hold, run records r11 and r12
+     - clock tree report (``make check-clock-tree``): one memory 0.61 ns late in r13 (open); sign-off hold met in r13

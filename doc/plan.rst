@@ -561,15 +561,17 @@ The four-lane netlist gives the figures below (``reports/2_floorplan.txt`` of th
    * - die
      - 1759.20 x 1111.32 um, 1.58:1
    * - lane strip
-     - 404 um wide, two lanes at 60% density
+     - 434 um wide, from the first strip's two lanes and both partial lane sums at 60% density
    * - tap memory ladder
-     - 1,077 um wide, 784.5 um tall, against the north edge
+     - 1,138 um wide, 784.5 um tall, against the north edge
 
 The tap memories are turned by 90 degrees and stand in two columns west of centre, one per pair of lanes. Column m is
 B_m with its pins facing east, the lane strip of lanes 2m and 2m + 1, and A_m with its pins facing west, so both banks of
 a lane face the strip that reads them. A_0 and B_1 stand back to back. The loop delay line and the per-lane control
 copies of ``kec_mac_ctrl`` belong to their lanes, and each strip's lanes are held in it by a placement region during
-global placement. The south band under the ladder, about 300 um tall, holds the port registers of the samples and the
+global placement. Both partial lane sums join lane 0 and sit with the estimate stage at the foot of the first strip,
+so the second strip's accumulators cross the memory columns into one adder, and the deeper estimate stage has no
+crossing. The south band under the ladder, about 300 um tall, holds the port registers of the samples and the
 tap stream, ``kec_cancel``, ``kec_lane_sum``, ``kec_mac_ctrl`` and ``kec_tap_update``. The bin memories stand at the east
 edge, ``u_bin_ram0`` at the top with its pins down and ``u_bin_ram1`` level with the ladder's foot with its pins up, and
 the estimation path sits between them above the carrier and bin pins. The APB slave and the crossings sit by the west

@@ -446,15 +446,13 @@ Results
      - a netlist in which the head of chain 0 takes ``scan_in[1]`` and the second flop of chain 7 takes
        ``scan_in[7]`` (``make check-scan-shift-selftest``)
      - chain 0 returns no copy of its pattern, chain 7 returns it after 247 shifts against 248
-     - PASS on ``4_place`` and ``5_cts`` of the run whose placement reads WNS −0.27 ns and TNS −2.30 ns, lengths
-       634, 635, 635, 634, 635, 635, 635 and 248, about 60 s each. Two earlier placements (WNS −0.33 and
-       −0.47 ns) also pass
+     - PASS on ``8_final`` of run r13, lengths 634, 635, 635, 634, 635, 635, 635 and 248
    * - ``make check-reset-x``
      - an RTL copy in which ``tx_valid_q`` loses its reset (``make check-reset-x-selftest``)
      - ``tx_tvalid`` unknown from the release on, ``rx_tready`` unknown and never ready
-     - FAIL on the RTL of commit 7dcce2b, ``tx_tlast`` is X from the release on, under 1 s
-
-``tx_tlast`` is ``tx_last_q`` in ``kec_cancel``, which has no reset. The head clock gate is open during reset, so the
-register loads ``result_last_q``, which is not reset either and stays X until the first sample passes. With
-``tx_last_q`` cleared while ``rst_n`` is low, in a copy of the RTL, the check passes, so no other control output is
-unknown after reset.
+     - PASS on the frozen RTL (commit b3525cd), 17 control outputs known from the release at 223.70 ns to 8 us
+   * - ``make check-clock-tree``
+     - a window of 1 ps on the placed database (``make check-clock-tree-selftest``)
+     - every memory clock pin and the port register mean outside the window
+     - FAIL on ``8_final`` of run r13: ``g_tap_ram[1].u_tap_ram_b`` +0.61 ns at the slow corner, the other five
+       memories within 0.08 ns

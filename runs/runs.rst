@@ -128,6 +128,33 @@ the run reached it.
      - 3 (global route)
      - 0 (router)
      - 
+   * - r11
+     - memory column crossings, clock tree beside its loads, repair on global routes (trials r11a to r11f)
+     - global route
+     - -0.59 (global routes, r11f)
+     - -8.02
+     - -0.35
+     - 0
+     - 
+     - 
+   * - r12
+     - first ``make signoff`` from a clean build
+     - ECO stopped (DRT-1010)
+     - -1.57 (extracted)
+     - -49.06
+     - -1.36
+     - 0
+     - 0 (router)
+     - 
+   * - r13
+     - partial lane sums with the estimate stage, extraction in its own session; ``make signoff`` from a clean build
+     - GDS, ``signoff`` run
+     - -0.584 (sign-off)
+     - -3.83 (sign-off)
+     - +0.058 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 805,198 (sign-off)
 
-Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of r10 and
-the report excerpts are ``*.txt``.
+Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of r13 and
+the report excerpts are ``*.txt``. ``signoff.csv`` holds the main figures of r13, written by ``signoff run --record``.
