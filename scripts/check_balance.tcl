@@ -19,51 +19,26 @@ if {![info exists stages] || [llength $stages] == 0} {
 
 if {[file extension $design_file] eq ".odb"} {
   open_stage $design_file
-  set wired 0
-  set guided 0
+  set routed 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      incr wired
-    }
-    if {[llength [$net getGuides]] > 0} {
-      incr guided
+    if {[$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} {
+      set routed 1
+      break
     }
   }
 
-  # A routed database is timed on its built tree, with parasitics extracted from the detailed
-  # routes or estimated from the global routes. Both corners take the nominal rules.
-  if {$wired > 0 || $guided > 0} {
+  # A routed database is timed on its built tree, with the parasitics of its routes.
+  if {$routed} {
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
   }
-  if {$wired > 0} {
-    set rules [file join [from_env FLOW_HOME ""] platforms/ihp-sg13g2/IHP_rcx_patterns.rules]
-    set spef $report_dir/check_balance.spef
-    set step {
-      if {![file exists $rules]} {
-        error "rules file $rules not found"
-      }
-      define_process_corner -ext_model_index 0 nominal
-      extract_parasitics -ext_model_file $rules
-      write_spef $spef
-      read_spef $spef
-      file delete $spef
-    }
-    set source "extracted from the detailed routes"
-  } elseif {$guided > 0} {
-    set step {estimate_parasitics -global_routing}
-    set source "estimated from the global routes"
-  } else {
-    set step {estimate_parasitics -placement}
-    set source ""
-  }
-  if {[catch $step message]} {
-    puts "FAIL balance: parasitics not read: $message"
+  source scripts/parasitics.tcl
+  if {[catch {load_parasitics $report_dir/check_balance.spef} source]} {
+    puts "FAIL balance: parasitics not read: $source"
     exit 1
   }
-  if {$source ne ""} {
+  if {$routed} {
     puts "parasitics $source, clocks propagated"
   }
 } else {

@@ -61,48 +61,10 @@ if {[catch {open_stage $design_file 1} message]} {
 set block [ord::get_db_block]
 
 # PARASITICS
-set signal_nets 0
-set wired_nets 0
-set guided_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
-    continue
-  }
-  incr signal_nets
-  if {[$net getWire] ne "NULL"} {
-    incr wired_nets
-  }
-  if {[llength [$net getGuides]] > 0} {
-    incr guided_nets
-  }
-}
-if {$wired_nets > 0} {
-  set source "extracted from the detailed routes"
-  # The kit's flow gives one rules model and no scaling for minimum or maximum, so both corners
-  # take the nominal figures.
-  set rules [file join [from_env FLOW_HOME ""] platforms/ihp-sg13g2/IHP_rcx_patterns.rules]
-  set spef $report_dir/clock_tree.spef
-  set step {
-    if {![file exists $rules]} {
-      error "rules file $rules not found"
-    }
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-  }
-} elseif {$guided_nets > 0} {
-  set source "estimated from the global routes"
-  set step {estimate_parasitics -global_routing}
-} else {
-  set source "estimated from placement"
-  set step {estimate_parasitics -placement}
-}
+source scripts/parasitics.tcl
 say "design $design_file"
-say "signal nets $signal_nets, with detailed routes $wired_nets, with global routes $guided_nets"
-if {[catch $step message]} {
-  fail "parasitics not $source: $message"
+if {[catch {load_parasitics $report_dir/clock_tree.spef} source]} {
+  fail "parasitics not read: $source"
   finish
 }
 say "parasitics $source"
