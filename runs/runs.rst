@@ -155,6 +155,15 @@ the run reached it.
      - 0
      - 0 (sign-off DRC)
      - 805,198 (sign-off)
+   * - r14
+     - port buffers, slew and capacitance repaired with 20% margin (trial, not landed)
+     - GDS, ``signoff`` run
+     - -1.429 (sign-off)
+     - -50.83 (sign-off)
+     - +0.063 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 809,740 (sign-off)
 
 Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of r13 and
 the report excerpts are ``*.txt``. ``signoff.csv`` holds the main figures of r13, written by ``signoff run --record``.
