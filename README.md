@@ -19,7 +19,8 @@ antenna, routing, IR, power, equivalence, crossings, gate-level simulation, benc
 is met at every corner)
 and three failing: setup at the slow corner (-0.584 ns on 21 endpoints), port-register skew and electrical limits.
 Every miss stands in `signoff/pending` with its figure. Run r13 was made from the files of commit `1ee1d59` with
-`THREADS=6`; its records are [runs/r13_signoff.rst](runs/r13_signoff.rst), `runs/r13_signoff.txt` and
+`THREADS=6`; the later commits change no flow script, only documents, run records and the own checks' loading of
+parasitics (checked on the r13 databases); its records are [runs/r13_signoff.rst](runs/r13_signoff.rst), `runs/r13_signoff.txt` and
 `runs/r13_reports.txt`, and `runs/signoff.csv` keeps its main figures for the record check.
 
 **RTL freeze** is declared at commit `b3525cd`, the last change under `rtl/`. The outline is fixed in
@@ -53,7 +54,9 @@ memories at 54% starting utilization. Later RTL changes need a reason from a rep
   placer puts by the west edge, far from the memory columns (r13).
 - Two port registers in lane 1 are clocked 0.66 ns after the mean of the port registers (r13).
 - After detailed routing 10 pins exceed the slew limit and 34 the capacitance limit at the slow corner, and no port
-  has a buffer of its own. Run r14 adds port buffers and repairs slew and capacitance with 20% to spare.
+  has a buffer of its own. Trial r14 added port buffers and repaired slew and capacitance with 20% to spare: the port
+  item passed, but setup fell to -1.429 ns on a new placement, so those changes are not in the landed flow
+  ([runs/r14_port_buffers.rst](runs/r14_port_buffers.rst)).
 - The own clock report finds one tap memory clock pin 0.61 ns after the lane registers at the slow corner.
 - The floorplan check fails on the placed and finished layouts: `bin_tready` and `bin_tlast` lie outside the span
   between the ladder and the lower bin memory since the strips widened, and lane strip 0 is 69.4% full in the
