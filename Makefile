@@ -64,7 +64,7 @@ $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl $(SETTINGS)
 $(BUILD)/7_route.odb: $(BUILD)/6_groute.odb flow/route.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/7_route.log flow/route.tcl
 
-$(BUILD)/7_eco_unrepaired.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl scripts/parasitics.tcl $(SETTINGS)
+$(BUILD)/7_eco_unrepaired.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl scripts/parasitics.tcl scripts/port_registers.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/7_eco.log flow/eco.tcl
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco_unrepaired.odb flow/eco_antennas.tcl flow/extract.tcl scripts/parasitics.tcl $(SETTINGS)

@@ -1,7 +1,12 @@
 source flow/settings.tcl
 source scripts/parasitics.tcl
 
-open_stage $build_dir/7_route.odb 1
+# PARASITICS
+# The kit's flow gives one rules model, which each corner takes scaled by its own factors, as
+# sign-off does (see the extraction stage). Extraction leaves wires that the detailed router rejects
+# (DRT-1010, non-orthogonal wire), so it runs in a session of its own. Nets that the repair adds or
+# changes are estimated from placement until they are routed.
+open_extracted_stage $build_dir/7_route.odb 7_route
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -19,12 +24,6 @@ proc summary {stage} {
   return $summary
 }
 
-# PARASITICS
-# The kit's flow gives one rules model, so both corners take its nominal figures. Extraction
-# leaves wires that the detailed router rejects (DRT-1010, non-orthogonal wire), so it runs in a
-# session of its own. Nets that the repair adds or changes are estimated from placement until
-# they are routed.
-extract_stage 7_route
 set before [summary "routed, extracted"]
 set report [open $report_dir/7_eco_before.txt w]
 puts $report $before
@@ -145,6 +144,25 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock: $memory_clock_edits memories clocked earlier"
 
+# Buffers go one at a time in front of a clock pin, at its instance, until the pin's arrival has
+# come later by the figure allowed, or the count runs out. The number added is returned.
+proc clock_later {inst pin allowed limit prefix} {
+  set before [get_property $pin arrival_max_rise]
+  set added 0
+  while {$allowed > 0 && $added < $limit} {
+    if {[get_property $pin arrival_max_rise] - $before >= $allowed} {
+      break
+    }
+    lassign [$inst getLocation] x y
+    set dbu [$::block getDefUnits]
+    insert_buffer -buffer_cell $::eco_read_delay_buffer -net [get_nets -of_objects $pin] \
+      -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_$added -net_name ${prefix}_${added}_net
+    incr added
+  }
+  return $added
+}
+
 # READ REGISTERS CLOCKED LATER
 # Where a read still misses, the registers that take it are clocked later instead, by buffers in
 # front of their clock gate, as far as the paths that leave them allow. The tap update's read
@@ -185,19 +203,7 @@ foreach inst [$block getInsts] {
   set allowed [expr {min($eco_memory_read_slack - $read, $out - $eco_read_register_out_slack)}]
   set gate_clock "[string map {\\ ""} [$inst getName]]/CLK"
   set before [get_property [get_pins $gate_clock] arrival_max_rise]
-  set added 0
-  while {$allowed > 0 && $added < 12} {
-    set now [get_property [get_pins $gate_clock] arrival_max_rise]
-    if {$now - $before >= $allowed} {
-      break
-    }
-    lassign [$inst getLocation] x y
-    set dbu [$block getDefUnits]
-    insert_buffer -buffer_cell $eco_read_delay_buffer -net [get_nets -of_objects [get_pins $gate_clock]] \
-      -load_pins [get_pins $gate_clock] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name read_clock_${delayed_gates}_$added -net_name read_clock_${delayed_gates}_${added}_net
-    incr added
-  }
+  set added [clock_later $inst [get_pins $gate_clock] $allowed 12 read_clock_$delayed_gates]
   set after [get_property [get_pins $gate_clock] arrival_max_rise]
   puts [format "memory clock: %s, %d registers, read slack %.3f ns, out slack %.3f ns, %d buffers, clock %.3f -> %.3f ns" \
     [$inst getName] [llength $registers] $read $out $added $before $after]
@@ -207,11 +213,83 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock: $delayed_gates clock gates of read registers clocked later"
 
+# PORT REGISTERS IN THE WINDOW
+# Port budgets count from the mean clock arrival at all the clock's registers, and the
+# specification holds each register on a port path within a window of that mean at every corner.
+# The tree builder balances them only as well as their clusters allow: the tap_tready register came
+# 0.525 ns before the mean at sign-off in run r24, against 0.5 ns, while in run r23 the same register
+# stood inside. Each core clock port register that arrives earlier than the window less a margin
+# before the mean gets buffers in front of its own clock pin, as far as the paths that leave it
+# allow. A register late by more than that is listed, since this step cannot bring it forward.
+# Arrivals here are late ones, at the slow corner, so each distance from the mean reads 5% longer
+# than the midway figure that sign-off takes.
+source scripts/port_registers.tcl
+set core_registers [dict create]
+set core_clock_pins {}
+foreach cell [all_registers -clock [get_clocks $core_clock_port] -edge_triggered -cells] {
+  dict set core_registers [[sta::sta_to_db_inst $cell] getId] 1
+  if {[get_property $cell ref_name] ni $macro_masters} {
+    lappend core_clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+  }
+}
+proc port_register_clocks {} {
+  set clocks [dict create]
+  dict for {id inst} [port_registers $::block [list $::core_clock_port $::apb_clock_port]] {
+    if {![dict exists $::core_registers $id]} {
+      continue
+    }
+    set cell [get_cells [string map {\\ ""} [$inst getName]]]
+    dict set clocks $id [list $inst [get_pins -of_objects $cell -filter "is_register_clock == 1"]]
+  }
+  return $clocks
+}
+proc register_mean {} {
+  set total 0.0
+  foreach pin $::core_clock_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $::core_clock_pins]}]
+}
+set port_clocks [port_register_clocks]
+set port_mean [register_mean]
+set port_earliest [expr {$port_mean - $port_register_window + $eco_port_window_margin}]
+set port_latest [expr {$port_mean + $port_register_window - $eco_port_window_margin}]
+puts [format "port registers: %d core clock port registers, mean of %d registers %.3f ns, earliest allowed %.3f ns" \
+  [dict size $port_clocks] [llength $core_clock_pins] $port_mean $port_earliest]
+set delayed_ports 0
+dict for {id entry} $port_clocks {
+  lassign $entry inst clock_pin
+  set name [string map {\\ ""} [$inst getName]]
+  set before [get_property $clock_pin arrival_max_rise]
+  if {$before > $port_latest} {
+    puts [format "port registers: %s clock %.3f ns, later than %.3f ns, left as it is" $name $before $port_latest]
+    continue
+  }
+  if {$before >= $port_earliest} {
+    continue
+  }
+  set out [worst_setup -from [get_cells $name]]
+  set allowed [expr {min($port_earliest - $before, $out - $eco_read_register_out_slack)}]
+  set added [clock_later $inst $clock_pin $allowed 8 port_clock_$delayed_ports]
+  set after [get_property $clock_pin arrival_max_rise]
+  puts [format "port registers: %s out slack %.3f ns, %d buffers, clock %.3f -> %.3f ns" $name $out $added $before $after]
+  if {$added > 0} {
+    incr delayed_ports
+  }
+}
+puts [format "port registers: %d clocked later, mean now %.3f ns" $delayed_ports [register_mean]]
+
 # The margins cover the difference between this extraction and sign-off's, which read setup 0.15 ns
 # worse and a few capacitances 5% higher than here (run r17c).
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_setup_without_chains $eco_setup_margin
+# HOLD
+# Hold buffers go first only where the setup slack of their loads has room for them. Unguarded, the
+# repair put four on one tap update path in run r24 (2.95 ns at the slow corner, behind the read
+# registers' later clock), which left it 0.043 ns short of setup at sign-off. The second pass repairs
+# whatever the first could not place, setup or not, and the setup passes below recover what it costs.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 10
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 10
 
 # Hold buffers can land far from their loads (run r13: one drove 403 fF), so slew and capacitance

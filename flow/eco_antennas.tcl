@@ -1,7 +1,12 @@
 source flow/settings.tcl
 source scripts/parasitics.tcl
 
-open_stage $build_dir/7_eco_unrepaired.odb 1
+# Antenna repair and routing time nothing, so the SDC is read only after extraction (see
+# open_extracted_stage), and the reports below take the port budgets' reference as sign-off does.
+set ::clock_tree_built 1
+read_corner_libraries
+read_db $build_dir/7_eco_unrepaired.odb
+set_rc_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ANTENNAS
@@ -20,6 +25,8 @@ write_stage 7_eco
 
 # TIMING
 extract_stage 7_eco
+read_constraints
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack > $report_dir/7_eco_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack > $report_dir/7_eco_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_electrical.txt

@@ -137,10 +137,14 @@ set antenna_rounds 3
 # ECO
 # The kit's RC rules for extraction, read where the installed flow keeps them
 set rcx_rules [file join [from_env FLOW_HOME /opt/orfs/flow] platforms/ihp-sg13g2/IHP_rcx_patterns.rules]
-# Sign-off read setup within 0.03 ns of the ECO's own extraction in run r18, so the setup margin
-# covers the ECO's own reroutes only. A margin of 0.2 ns there (r18) had the setup repair touch
-# 2,641 nets, and hold repair then ran out of its buffer budget.
-set eco_setup_margin 0.1
+# The ECO extracts each corner as sign-off does, so the setup margin covers its own reroutes only:
+# a net that the repair adds or resizes is judged on its placement estimate, and once routed the
+# tap memory reads into lane 1 came out at least 0.15 ns worse than the repair had left them
+# (trial r23d: no path under the 0.1 ns margin after the repair, -0.05 ns extracted after routing,
+# -0.027 ns at sign-off). A margin of 0.2 ns in run r18 had
+# the setup repair touch 2,641 nets and hold repair then run out of its buffer budget, but that was
+# with hold repaired unguarded, and the hold repair's guard takes the same margin.
+set eco_setup_margin 0.2
 set eco_design_margin 20
 # A memory clocked earlier gains read setup and loses input setup: reads are brought to this slack,
 # as far as the inputs keep the second figure, and no memory goes further ahead of the lane
@@ -151,6 +155,11 @@ set eco_memory_input_slack 1.0
 set eco_memory_lead_limit 0.4
 set eco_read_register_out_slack 0.5
 set eco_read_delay_buffer sg13g2_buf_8
+# The specification holds registers on port paths within 0.5 ns of their mean clock arrival at
+# every corner (with memories in the block). Early port registers are clocked later until they are
+# inside that window by the margin, which covers the ECO's reroutes and sign-off's extraction.
+set port_register_window 0.5
+set eco_port_window_margin 0.15
 # The memories' Liberty limit on output capacitance (pF), the share of it that a memory output may
 # drive before it gets a buffer, and that buffer. Sign-off takes 12% more capacitance than the flow's
 # nominal rules, and the ECO's reroute grew one such net from 51 to 58 fF (run r20, 64.8 fF at

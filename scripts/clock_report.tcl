@@ -91,79 +91,9 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_*lgcp_*"] {
 }
 
 # PORT REGISTERS
-# A register is a port register when an input port reaches its D pin, or its Q reaches an output
-# port, through combinational cells alone. Registers, clock gates and memories end the trace.
-set stops [dict create]
-foreach cell [all_registers -cells] {
-  dict set stops [[sta::sta_to_db_inst $cell] getId] register
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match *lgcp_* [$master getName]]} {
-    dict set stops [$inst getId] other
-  }
-}
-set excluded [list $core_clock_port $apb_clock_port]
-set forward {}
-set backward {}
-foreach bterm [$block getBTerms] {
-  set name [string map {\\ ""} [$bterm getName]]
-  set net [$bterm getNet]
-  if {[string match scan_* $name]} {
-    lappend excluded $name
-  }
-  if {$name in $excluded || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend forward $net
-  } elseif {[$bterm getIoType] eq "OUTPUT"} {
-    lappend backward $net
-  }
-}
-set port_registers [dict create]
-set seen [dict create]
-while {[llength $forward] > 0} {
-  set forward [lassign $forward net]
-  if {[dict exists $seen [$net getId]]} continue
-  dict set seen [$net getId] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[dict exists $stops [$inst getId]]} {
-      if {[dict get $stops [$inst getId]] eq "register" && [[$iterm getMTerm] getName] eq "D"} {
-        dict set port_registers [$inst getId] 1
-      }
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend forward [$output getNet]
-      }
-    }
-  }
-}
-set seen [dict create]
-while {[llength $backward] > 0} {
-  set backward [lassign $backward net]
-  if {[dict exists $seen [$net getId]]} continue
-  dict set seen [$net getId] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[dict exists $stops [$inst getId]]} {
-      if {[dict get $stops [$inst getId]] eq "register"} {
-        dict set port_registers [$inst getId] 1
-      }
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend backward [$input getNet]
-      }
-    }
-  }
-}
+source scripts/port_registers.tcl
+set port_registers [port_registers $block [list $core_clock_port $apb_clock_port]]
+set excluded $::port_trace_excluded
 say "ports left out of the port register trace: [join [lsort $excluded] " "]"
 
 # ARRIVALS

@@ -62,10 +62,37 @@ proc load_parasitics {spef} {
 
 # EXTRACTION OF A SAVED STAGE
 # Extraction leaves wires that the detailed router rejects (DRT-1010, non-orthogonal wire), so it
-# runs in a session of its own on the saved database, and its SPEF is read here.
+# runs in a session of its own on the saved database, and its SPEF for each corner is read here. The estimator is
+# then told that parasitics come from placement, so that a net which a repair adds or changes is
+# estimated from placement while every other net keeps its extracted figures. With the SPEF alone
+# such nets had no parasitics at all (EST-0027, wire load models, in the ECO of runs r23 and r24),
+# and the ECO judged its own buffers on bare pins: behind a hold buffer that it put at the
+# bin_tready port, a path that its setup repair had passed was 0.08 ns short once routed and
+# extracted (trial r23b). Estimating first and reading the SPEF after stops the next repair with
+# EST-0104 once the database has been edited.
 proc extract_stage {stage} {
   set ::env(STAGE) $stage
   set ::env(BUILD_DIR) $::build_dir
   exec openroad -exit -no_init -threads $::threads -log $::report_dir/${stage}_extract.log flow/extract.tcl 2>@1
-  read_spef $::build_dir/$stage.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::build_dir/${stage}_$corner.spef
+  }
+  est::set_parasitics_src placement
+}
+
+# A ROUTED STAGE WITH ITS EXTRACTED PARASITICS
+# The port budgets count from the register nearest the mean clock arrival at every corner, and
+# that register is chosen when the SDC is read. Read before any parasitics, as the ECO once did, it
+# was chosen on bare pins: the ECO then timed the input ports from u_slicer.level_i_q[1] (3.33 ns at
+# the slow corner) and sign-off from a lane register at 3.48 ns, so that a tx_tready path that the
+# ECO passed at +0.10 ns missed by 0.025 ns at sign-off (trial r24c). The SDC is therefore read only
+# after the extracted parasitics of both corners.
+proc open_extracted_stage {odb stage} {
+  set ::clock_tree_built 1
+  read_corner_libraries
+  read_db $odb
+  set_rc_estimates
+  extract_stage $stage
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
