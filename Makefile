@@ -15,7 +15,7 @@ SETTINGS := flow/settings.tcl flow/pin_order.txt $(SDC)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 CONFIG := signoff/kinver_ec.toml
 
-.PHONY: all synth floorplan pdn place cts groute route eco finish views \
+.PHONY: all synth floorplan pdn place cts groute route eco last finish views \
         checks check-floorplan check-fanout check-fanout-placed check-clock-gates check-balance \
         check-scan-shift check-reset-x check-latency check-clock-tree \
         check-floorplan-routed check-fanout-routed check-balance-routed check-views compare-models \
@@ -34,6 +34,7 @@ cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
+last: $(BUILD)/7_last.odb
 finish: $(BUILD)/8_final.odb
 
 # The lane count is kept in a file that changes only with its value, so a new LANES reruns synthesis.
@@ -64,13 +65,19 @@ $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl $(SETTINGS)
 $(BUILD)/7_route.odb: $(BUILD)/6_groute.odb flow/route.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/7_route.log flow/route.tcl
 
-$(BUILD)/7_eco_unrepaired.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl scripts/parasitics.tcl scripts/port_registers.tcl $(SETTINGS)
+$(BUILD)/7_eco_unrepaired.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl scripts/parasitics.tcl scripts/port_registers.tcl scripts/eco_edit.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/7_eco.log flow/eco.tcl
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco_unrepaired.odb flow/eco_antennas.tcl flow/extract.tcl scripts/parasitics.tcl $(SETTINGS)
-	$(OPENROAD) -log $(REPORTS)/7_eco_antennas.log flow/eco_antennas.tcl
+	ECO_STAGE=7_eco $(OPENROAD) -log $(REPORTS)/7_eco_antennas.log flow/eco_antennas.tcl
 
-$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb flow/finish.tcl $(SETTINGS)
+$(BUILD)/7_last_unrepaired.odb: $(BUILD)/7_eco.odb flow/eco_last.tcl scripts/eco_edit.tcl flow/extract.tcl scripts/parasitics.tcl $(SETTINGS)
+	$(OPENROAD) -log $(REPORTS)/7_last.log flow/eco_last.tcl
+
+$(BUILD)/7_last.odb: $(BUILD)/7_last_unrepaired.odb flow/eco_antennas.tcl flow/extract.tcl scripts/parasitics.tcl $(SETTINGS)
+	ECO_STAGE=7_last $(OPENROAD) -log $(REPORTS)/7_last_antennas.log flow/eco_antennas.tcl
+
+$(BUILD)/8_final.odb: $(BUILD)/7_last.odb flow/finish.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/8_finish.log flow/finish.tcl
 
 # HAND-OFF VIEWS

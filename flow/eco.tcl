@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source scripts/parasitics.tcl
+source scripts/eco_edit.tcl
 
 # PARASITICS
 # The kit's flow gives one rules model, which each corner takes scaled by its own factors, as
@@ -30,27 +31,8 @@ puts $report $before
 close $report
 
 # REPAIR
-# Fill comes out so that new and resized cells find room. Cells that the repair leaves as they
-# were are locked through legalization, so that only the repair's own cells move.
-remove_fillers
-set footprint [dict create]
-foreach inst [$block getInsts] {
-  dict set footprint [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  dict set connections [$net getName] [net_pins $net]
-}
-
-global_route -start_incremental
+# The edits below are bracketed by eco_begin and eco_end (see the shared edit script).
+eco_begin
 
 # MEMORY CLOCKS
 # The clock tree stage sets each memory's clock branch on placement estimates, but routing moves
@@ -464,65 +446,5 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $buffered_outputs memory outputs buffered"
 
-proc unchanged {inst} {
-  set name [$inst getName]
-  return [expr {[dict exists $::footprint $name] &&
-    [dict get $::footprint $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# The wires of every net that gained or lost a pin, or that reaches a new, moved or resized
-# cell, are removed, so that the incremental routes reach the pins as they now are.
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set touched [$net getId] $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {[unchanged $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getId] $net
-    }
-  }
-}
-set rerouted 0
-dict for {id net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "ECO: [dict size $touched] nets on changed cells, $rerouted routed nets cleared"
-# Overflow removal stops after five rounds and leaves any remainder to the detailed router: with
-# the default fifty rounds, a trial on the congested routes of run r10 had not ended after
-# 35 minutes.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $report_dir/7_eco_congestion.rpt
-
-# DETAILED ROUTE
-# The antenna rounds follow in a session of their own, as in route.tcl. In this session the
-# diodes' incremental global route ran on the ECO's own global routes and stopped the stage twice
-# with GRT-0232 (run r18), even with congestion allowed.
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+eco_end 7_eco
 write_db $build_dir/7_eco_unrepaired.odb

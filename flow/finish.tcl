@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build_dir/7_eco.odb
+read_db $build_dir/7_last.odb
 set block [ord::get_db_block]
 
 # FILL

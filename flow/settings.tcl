@@ -145,6 +145,9 @@ set rcx_rules [file join [from_env FLOW_HOME /opt/orfs/flow] platforms/ihp-sg13g
 # the setup repair touch 2,641 nets and hold repair then run out of its buffer budget, but that was
 # with hold repaired unguarded, and the hold repair's guard takes the same margin.
 set eco_setup_margin 0.2
+# The last setup round sizes cells on the extracted routes of the ECO's result, so its margin covers
+# the reroute of the resized cells' nets only.
+set last_setup_margin 0.1
 set eco_design_margin 20
 # A memory clocked earlier gains read setup and loses input setup: reads are brought to this slack,
 # as far as the inputs keep the second figure, and no memory goes further ahead of the lane

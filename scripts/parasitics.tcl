@@ -70,14 +70,19 @@ proc load_parasitics {spef} {
 # bin_tready port, a path that its setup repair had passed was 0.08 ns short once routed and
 # extracted (trial r23b). Estimating first and reading the SPEF after stops the next repair with
 # EST-0104 once the database has been edited.
-proc extract_stage {stage} {
+# A round that only resizes cells keeps every net's extracted figures instead (estimate 0): a net
+# whose driver is resized then keeps the SPEF of its route, where an estimate from placement leaves
+# out the route's detours.
+proc extract_stage {stage {estimate 1}} {
   set ::env(STAGE) $stage
   set ::env(BUILD_DIR) $::build_dir
   exec openroad -exit -no_init -threads $::threads -log $::report_dir/${stage}_extract.log flow/extract.tcl 2>@1
   foreach corner $::corners {
     read_spef -corner $corner $::build_dir/${stage}_$corner.spef
   }
-  est::set_parasitics_src placement
+  if {$estimate} {
+    est::set_parasitics_src placement
+  }
 }
 
 # A ROUTED STAGE WITH ITS EXTRACTED PARASITICS
@@ -87,12 +92,12 @@ proc extract_stage {stage} {
 # the slow corner) and sign-off from a lane register at 3.48 ns, so that a tx_tready path that the
 # ECO passed at +0.10 ns missed by 0.025 ns at sign-off (trial r24c). The SDC is therefore read only
 # after the extracted parasitics of both corners.
-proc open_extracted_stage {odb stage} {
+proc open_extracted_stage {odb stage {estimate 1}} {
   set ::clock_tree_built 1
   read_corner_libraries
   read_db $odb
   set_rc_estimates
-  extract_stage $stage
+  extract_stage $stage $estimate
   read_constraints
   set_propagated_clock [all_clocks]
 }

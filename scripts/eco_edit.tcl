@@ -1,0 +1,91 @@
+# EDITS ON A ROUTED DATABASE
+# Shared by the ECO and its last setup round. eco_begin takes the fill out, so that new and resized
+# cells find room, notes every cell's master and place and every net's pins, and starts the
+# incremental global route. eco_end locks the cells that the edits left as they were through
+# legalization, so that only the edited cells move, clears the wires of every net that gained or
+# lost a pin or reaches a new, moved or resized cell, so that the incremental routes reach the pins
+# as they now are, and routes those nets again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::footprint $name] &&
+    [dict get $::footprint $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
+proc eco_begin {} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set ::footprint [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::footprint [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set ::connections [dict create]
+  foreach net [$block getNets] {
+    dict set ::connections [$net getName] [net_pins $net]
+  }
+  global_route -start_incremental
+}
+
+proc eco_end {stage} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]} {
+      dict set touched [$net getId] $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[unchanged $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getId] $net
+      }
+    }
+  }
+  set rerouted 0
+  dict for {id net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "$stage: [dict size $touched] nets on changed cells, $rerouted routed nets cleared"
+  # Overflow removal stops after five rounds and leaves any remainder to the detailed router: with
+  # the default fifty rounds, a trial on the congested routes of run r10 had not ended after
+  # 35 minutes.
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $::report_dir/${stage}_congestion.rpt
+
+  # The antenna rounds follow in a session of their own, as in route.tcl. In the same session the
+  # diodes' incremental global route ran on the ECO's own global routes and stopped the stage twice
+  # with GRT-0232 (run r18), even with congestion allowed.
+  filler_placement $::fill_cells
+  global_connect
+  detailed_route -output_drc $::report_dir/${stage}_drc.rpt -verbose 1
+}
