@@ -7,8 +7,8 @@ bin streams of the transform engine. Configuration, clocks, resets and scan ente
 own power grid on TopMetal1 and leaves TopMetal2 to the chip. What the block does at its ports is given in the interface
 specification (Kinver-EC interface).
 
-The figures below that come from a layout stand together in the table of run figures at the end, from the release run
-r23. The items still open are listed on the project's front page under Open items.
+The figures below that come from a layout stand together in the table of run figures at the end, from run r26, the
+signed-off run of release 1.1. The items still open are listed on the project's front page under Open items.
 
 Hand-off views
 --------------
@@ -401,8 +401,8 @@ estimates:
 Run figures
 -----------
 
-These figures come from the finished layout of the release run r23 (the run record "r23 Release run" and its report
-excerpt). Clock latency is the delay from the clock pin to the register clock pins.
+These figures come from the finished layout of run r26, the signed-off run of release 1.1 (the run record "r25 ECO
+timed as sign-off times", section "Run r26", and its report excerpt). Clock latency is the delay from the clock pin to the register clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -414,39 +414,39 @@ excerpt). Clock latency is the delay from the clock pin to the register clock pi
      - fast
      - source
    * - ``clk`` latency, mean over all ``clk`` registers (the port budgets' reference)
-     - 3.23 ns
-     - 2.07 ns
-     - 1.40 ns
+     - 3.32 ns
+     - 2.14 ns
+     - 1.46 ns
      - sign-off clocks
    * - ``clk`` late arrival at registers and memories, minimum, mean and maximum
-     - 2.91, 3.29, 4.23 ns
+     - 2.83, 3.37, 4.27 ns
      -
-     - 1.24, 1.52, 1.96 ns
+     - 1.20, 1.60, 2.04 ns
      - own clock report
    * - ``clk`` skew over registers and memories
-     - 1.32 ns
+     - 1.44 ns
      -
-     - 0.73 ns
+     - 0.84 ns
      - own clock report
    * - ``clk`` memory clock pins from the lane registers' mean (window 0.5 ns)
-     - 0.16 to 0.39 ns ahead
+     - 0.25 to 0.44 ns ahead
      -
-     - 0.04 to 0.21 ns ahead
+     - 0.08 to 0.24 ns ahead
      - own clock report
    * - ``clk`` port registers, worst distance from the mean (limit 0.5 ns)
-     - 0.251 ns, worst over the corners
+     - 0.300 ns, worst over the corners
      -
      -
      - sign-off clocks
    * - ``pclk`` late arrival at registers, minimum, mean and maximum
-     - 1.36, 1.43, 1.55 ns
+     - 1.34, 1.42, 1.55 ns
      -
-     - 0.58, 0.61, 0.66 ns
+     - 0.57, 0.61, 0.67 ns
      - own clock report
    * - ``pclk`` skew over registers
-     - 0.20 ns
+     - 0.21 ns
      -
-     - 0.09 ns
+     - 0.10 ns
      - own clock report
    * - clock slew at register clock pins
      -
@@ -454,17 +454,17 @@ excerpt). Clock latency is the delay from the clock pin to the register clock pi
      -
      - sign-off
    * - setup WNS, ``func``
-     - +0.025 ns
-     - +1.90 ns
+     - +0.214 ns
+     - +1.85 ns
      - +2.72 ns
      - sign-off slack
    * - hold WNS, ``func``
-     - +0.259 ns
-     - +0.179 ns
-     - +0.046 ns
+     - +0.201 ns
+     - +0.169 ns
+     - +0.066 ns
      - sign-off slack
    * - ``shift``, worst setup and hold WNS over the corners
-     - +2.28 ns, +0.046 ns
+     - +1.91 ns, +0.066 ns
      -
      -
      - sign-off slack
@@ -474,18 +474,18 @@ excerpt). Clock latency is the delay from the clock pin to the register clock pi
      -
      - sign-off electrical
    * - slew over the limit
-     - 1 pin, a tap memory's ``A_DIN[3]`` at 0.802 ns against 0.595 ns
+     - none
      -
      -
      - sign-off electrical
    * - power on the bench workload
      -
-     - 49.0 mW
+     - 49.4 mW
      -
      - sign-off power
    * - static IR drop, worst rail, ideal supply on every strap
      -
-     - 0.057% (0.68 mV)
+     - 0.057% (0.69 mV)
      -
      - sign-off ir
    * - scan chain lengths, chains 0 to 7

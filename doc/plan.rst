@@ -619,6 +619,17 @@ cross a tap memory column are routed round its foot (runs r18 to r20), which mov
 - Where a read still misses, the clock gate of the registers that take it gets buffers in front of it, as far as the
   paths that leave those registers keep 0.5 ns. The tap update's read registers have gates of their own.
 
+- A core clock register on a port path that arrives more than 0.35 ns before the mean of all the clock's registers
+  gets delay buffers at its own clock pin, as far as the paths that leave it keep 0.5 ns, since sign-off holds those
+  registers within 0.5 ns of that mean (run r24: the ``tap_tready`` register 0.525 ns before it).
+
+The ECO times the design as sign-off does (run record "r25 ECO timed as sign-off times"): each corner is extracted with
+the rules scaled by that corner's factors, the SDC is read only after the parasitics, so that the port budgets count
+from the register that sign-off would choose, and nets that the ECO adds or changes are estimated from placement. It
+repairs hold first where setup has room for the buffers. A last setup round then times the ECO's routed result, every
+net keeping its extracted figures, and sizes cells up where slow corner setup is under 0.1 ns, since a resized driver's
+net that the ECO judged on a placement estimate came out 0.2 ns slower once routed (trial r23e).
+
 The project's clock report gives the insertion delay of each group at both corners and holds each memory clock pin,
 and the mean of the port registers, within 0.5 ns of the mean of the lane registers.
 

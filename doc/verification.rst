@@ -319,8 +319,8 @@ We run the mutant check with its own draw and with ``--seed 2``, and the coverag
 other than ``tap_race``, which came later (``signoff run signoff/kinver_ec.toml --only mutants,coverage,bench``, with
 and without ``--seed 2``, signoff 1.6d). The figures before are those of commit ae8c606, with ten runs and no start-up
 check. The figures after are those of commit e275be3. Both sets predate the RTL change of c01cc7b and the ``tap_race``
-run. The release run r23 passed the mutant and coverage checks on the current RTL, with 86.7% of the mutants killed
-(90.0% in control logic), 99.8% of lines and 98.9% of branches covered.
+run. The release run r23 and the signed-off run r26 passed the mutant and coverage checks on the current RTL, each with
+86.7% of the mutants killed (90.0% in control logic), 99.8% of lines and 98.9% of branches covered.
 
 .. list-table::
    :header-rows: 1

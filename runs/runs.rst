@@ -312,7 +312,45 @@ the run reached it.
      - 0
      - 0 (sign-off DRC)
      -
+   * - r24b to r23g
+     - ECO trials on the routed databases of r24 and r23 (hold guard, port registers, estimates for new nets, corner
+       factors, SDC after the parasitics, last setup round); the run record "r25 ECO timed as sign-off times"
+     - ``signoff`` slack, clocks, electrical
+     - -0.027 to +0.206 (sign-off)
+     -
+     - met (sign-off)
+     -
+     -
+     -
+   * - r25
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of b5755b3 (the ECO timed as sign-off times)
+     - GDS, ``signoff`` run
+     - -0.131 (sign-off)
+     - -0.180 (sign-off)
+     - +0.042 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     -
+   * - r25b
+     - the last setup round of 4cdb934 on r25's ECO result (trial)
+     - ``signoff`` slack, clocks, electrical
+     - +0.240 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     -
+     -
+     -
+   * - r26
+     - ``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a fresh clone of 4cdb934 (last setup round):
+       ``SIGNOFF PASS``, 28 passed, every project check passed (tag ``v1.1``)
+     - GDS, ``signoff`` run
+     - +0.214 (sign-off)
+     - 0 (sign-off)
+     - +0.066 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 794,096 (sign-off)
 
-Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of the
-release run r23, drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``. ``signoff.csv`` holds
-the main figures of r23, written by ``signoff run --record``.
+Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of run
+r26, the signed-off run, drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``. ``signoff.csv``
+holds the main figures of r26, written by ``signoff run --record``.
