@@ -3,7 +3,8 @@ r25 ECO timed as sign-off times
 
 Run r24 (commit ceb5541) missed setup by 0.043 ns on two tap update endpoints and the port register skew by 0.025 ns.
 This record gives the causes found in its database, the trials that judged each fix on the routed databases of r24 and
-of the release run r23, and the full run r25 of the result.
+of the release run r23, the full run r25 of the first fixes, the last setup round that followed, and run r26, which
+signed the design off.
 
 Causes in r24's database
 ------------------------
@@ -58,9 +59,10 @@ Trials
 
 Each trial is the ECO, antenna stage, finishing stage and ``signoff run --only slack,clocks,electrical`` on the
 routed database (``7_route.odb``) of r24 (commit ceb5541) or of r23 (commit 631a6a1). The flow's settings set 8
-threads in every session (the ``-threads`` given on the command line is overridden), and two trials ran side by side.
-The pending list of r24 was still in place, so each ``pending`` row that nothing failed under shows as a failure there;
-the figures below are sign-off's.
+threads in every session unless ``THREADS`` is set (the ``-threads`` given on the command line is overridden): the ECO
+trials r24b to r23e ran at 8, two side by side; the last-round trials set ``THREADS`` (r23f 6, r23g and r25b 3).
+In trials r24b to r23d the pending list of r24 was still in place, so each ``pending`` row that nothing failed under
+showed as a failure there; from r24e on the list was empty. The figures below are sign-off's.
 
 .. list-table::
    :header-rows: 1
