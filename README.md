@@ -69,24 +69,24 @@ None of these fails a check in run r26; each is a weakness found on the way.
   for a pin span of 600 um in r18, commit 5254fa0), and the global router's grid shows Metal5 over the memories nearly full even where
   the power grid leaves channels free; the cause is not found. The ECO compensates on the extracted routes (memory
   clocks brought forward within 0.4 ns of the lane registers, read registers' gates clocked later), but the clock skew
-  over all registers and memories is 1.44 ns at the slow corner in r26 (own clock report). Moving clock buffers 30 um
+  over all registers and memories is 1.44 ns at the slow corner in r26 (commit 4cdb934, own clock report). Moving clock buffers 30 um
   clear of the column faces shortened the detours at global route but did not remove them (trial r20b, the step of branch
   commit d9e3fb1 on r20's clock tree), and is not in the flow.
 - One tap memory read into lane 1 (`g_tap_ram[0].u_tap_ram_a` `A_DOUT[44]` into `g_lane[1].u_lane.tap_real_double_q[2]`)
   runs from the top of the column down to an inverter at its foot, which the tap update shares, and back up 620 um to
-  the lane. It was the worst path of trials r23d and r23e and of run r25, and the last setup round meets it by sizing cells. Placement
+  the lane. It was the worst path of trials r23d (the ECO of b5755b3 before its 0.2 ns margin) and r23e (b5755b3), both on r23's routes, and of run r25 (b5755b3), and the last setup round meets it by sizing cells. Placement
   does not keep that inverter beside the memory.
-- The clock tree's insertion delay is about 3.3 ns at the slow corner (r26 sign-off: 3.32 ns mean register arrival).
+- The clock tree's insertion delay is about 3.3 ns at the slow corner (r26 sign-off, commit 4cdb934: 3.32 ns mean register arrival).
   About 0.5 ns of it is the clock port's wire to the root buffer at the centre of the die, driven by the SDC's
   `sg13g2_buf_2`, and much of the rest is the delay buffers that balance the gated subtrees. A root buffer by the clock
   pin and fewer balancing buffers could bring it down, but this has not been tried.
-- Placement and clock tree are not exactly repeatable at a fixed thread count. The placed DEFs of r23 (`THREADS=7`), r24
-  (10) and r26 (7) are identical and r25's (8) is not, and from the same placement r23, r24 and r26 built three different
+- Placement and clock tree are not exactly repeatable at a fixed thread count. The placed DEFs of r23 (631a6a1, `THREADS=7`), r24
+  (ceb5541, 10) and r26 (4cdb934, 7) are identical and r25's (b5755b3, 8) is not, and from the same placement r23, r24 and r26 built three different
   clock trees (-0.80, -0.86 and -0.52 ns of setup on the extracted routes before the ECO). The flow of 4cdb934 met r23's
-  tree in trial r23g, r24's in r24e (the flow of b5755b3, whose result read +0.15 ns on the ECO's extraction, above the last round's margin, so that round was not run there) and its own in r26, and r25's placement in
-  trial r25b, but the outcome of another run is not guaranteed.
+  tree in trial r23g (4cdb934 on r23's ECO result), r24's in r24e (the flow of b5755b3, whose result read +0.15 ns on the ECO's extraction, above the last round's margin, so that round was not run there) and its own in r26, and r25's placement in
+  trial r25b (4cdb934 on r25's ECO result), but the outcome of another run is not guaranteed.
 - In the last setup round's session the wires of the nets on resized cells are already gone when it comes to clear
-  them, and the detailed router routes them again from the new global routes (DRC clean in r26); what removes them was
+  them, and the detailed router routes them again from the new global routes (DRC clean in r26, commit 4cdb934); what removes them was
   not found.
 - Seed-2 mutant 17 survives the bench, since the specification fixes neither the APB wait states during a write-back nor
   the order against a configuration copy (the verification notes, section "Mutants and coverage").
