@@ -263,7 +263,8 @@ check-latency-selftest: rtl/files.f $(RTL)
 	@echo "PASS latency_check rejects a bound of 14 cycles"
 
 # CI builds no clock tree, so the placed database is given. A window of 1 ps must be missed, and
-# the verdict must be the window's own.
+# the verdict must be the window's own. The placed database has no routes, so the route checks
+# must fail as not run.
 CLOCK_SELFTEST_DESIGN ?= $(BUILD)/4_place.odb
 
 check-clock-tree-selftest: $(CLOCK_SELFTEST_DESIGN)
@@ -271,7 +272,8 @@ check-clock-tree-selftest: $(CLOCK_SELFTEST_DESIGN)
 	! DESIGN=$< BUILD_DIR=$(BUILD)/clock_tree_selftest CLOCK_WINDOW_NS=0.001 $(OPENROAD) scripts/clock_report.tcl \
 	  > $(REPORTS)/check_clock_tree_selftest.log 2>&1
 	grep -q '^FAIL clock tree: .*, [-+][0-9.]* ns against 0.001 ns$$' $(REPORTS)/check_clock_tree_selftest.log
-	@echo "PASS clock_report rejects a clock window of 1 ps"
+	grep -q '^FAIL clock tree: not routed, ' $(REPORTS)/check_clock_tree_selftest.log
+	@echo "PASS clock_report rejects a clock window of 1 ps and a database without routes"
 
 # A copy of the abstract in which rx_tdata[0] is moved one track east and the Metal4 obstruction
 # is left out. CI builds no layout, so make signoff runs this one.

@@ -346,3 +346,14 @@ proc repair_setup_without_chains {margin} {
     puts "rebuffer chains: [llength [rebuffer_chains 3]] buffers in chains left"
   }
 }
+
+# CLOCK REPORT
+# Limits on the core clock at the slow corner of the finished layout
+set clock_latency_limit 2.5
+set clock_skew_limit 0.5
+set clock_detour_factor 2.0
+set clock_detour_margin 100
+# Height of the band under the tap memory columns that no lane read may pass through (um)
+set tap_foot_band_height 60
+# Registers clocked apart on purpose, left out of the skew limit: {instance glob, offset in ns, reason}
+set clock_skew_exceptions {}

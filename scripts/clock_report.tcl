@@ -30,11 +30,11 @@ proc finish {} {
   exit [expr {[llength $::failures] > 0}]
 }
 
-proc figure {value} {
+proc figure {value {digits 2}} {
   if {$value eq ""} {
     return -
   }
-  return [format %.2f $value]
+  return [format %.${digits}f $value]
 }
 
 proc statistics {values} {
@@ -97,14 +97,18 @@ set excluded $::port_trace_excluded
 say "ports left out of the port register trace: [join [lsort $excluded] " "]"
 
 # ARRIVALS
-# report_arrival gives early and late arrivals for one corner at a time. The late rise arrival
-# from the clock's rising edge is taken, which carries the 5% late derate.
-proc arrival {pin clock corner} {
+# report_arrival gives early and late arrivals for one corner at a time. The late arrival from the
+# clock's rising edge is taken, rising at the pin unless the falling one is asked for, and it
+# carries the 5% late derate.
+proc arrival {pin clock corner {transition r}} {
   sta::redirect_string_begin
   report_arrival -scene $corner -digits 4 $pin
   set text [sta::redirect_string_end]
-  if {[regexp -line "^\\($clock \\^\\) r \\S+:(\[-0-9.\]+)" $text -> late]} {
-    return $late
+  if {[regexp -line "^\\($clock \\^\\) r \\S+:(\\S+) f \\S+:(\\S+)" $text -> rise fall]} {
+    set late [expr {$transition eq "r" ? $rise : $fall}]
+    if {[string is double -strict $late]} {
+      return $late
+    }
   }
   return ""
 }
@@ -148,6 +152,7 @@ foreach corner $corners {
           incr unclocked
         } else {
           lappend values($clock,$corner,$group) $late
+          set register_arrival($pin,$corner) $late
         }
       }
     }
@@ -221,8 +226,347 @@ foreach clock $clocks {
   say "Skew over registers and memories: [join $skews {, }]"
 }
 
-# WINDOW
+# CLOCK PATHS
 set core $core_clock_port
+set check_corner slow
+if {$check_corner ni $corners} {
+  fail "no $check_corner corner in the settings"
+}
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+# A buffer or inverter has exactly one signal input and one signal output.
+proc single_stage {master} {
+  set name [$master getName]
+  if {![info exists ::single_stage($name)]} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      switch [$mterm getIoType] {
+        INPUT {incr inputs}
+        OUTPUT {incr outputs}
+        default {incr inputs 2}
+      }
+    }
+    set ::single_stage($name) [expr {![$master isBlock] && $inputs == 1 && $outputs == 1}]
+  }
+  return $::single_stage($name)
+}
+
+proc signal_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The pin through which a clock passes a buffer, an inverter or a clock gate
+proc clock_input {inst} {
+  set master [$inst getMaster]
+  if {[string match *lgcp* [$master getName]]} {
+    set iterm [$inst findITerm CLK]
+    return [expr {$iterm eq "NULL" ? "" : $iterm}]
+  }
+  if {[single_stage $master]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+# The cells from the clock port to a clock pin, each as {input output}
+proc clock_stages {iterm port} {
+  set stages {}
+  set net [$iterm getNet]
+  while {1} {
+    if {$net eq "NULL"} {
+      error "unconnected clock pin"
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      set name [plain [[lindex $bterms 0] getName]]
+      if {$name ne $port} {
+        error "reaches port $name"
+      }
+      return $stages
+    }
+    if {[llength $stages] > 64} {
+      error "more than 64 cells from the port"
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      error "net [plain [$net getName]] has no driver"
+    }
+    set input [clock_input [$driver getInst]]
+    if {$input eq ""} {
+      error "[plain [[$driver getInst] getName]] passes no clock"
+    }
+    set stages [linsert $stages 0 [list $input $driver]]
+    set net [$input getNet]
+  }
+}
+
+proc pin_arrival {iterm transition corner} {
+  set key [$iterm getId],$transition,$corner
+  if {![info exists ::pin_arrivals($key)]} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set late ""
+    if {[llength $pin] == 1} {
+      set late [arrival $pin $::core_clock_port $corner $transition]
+    }
+    set ::pin_arrivals($key) $late
+  }
+  return $::pin_arrivals($key)
+}
+
+proc stage_category {inst} {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    return gate
+  }
+  set name [plain [$inst getName]]
+  foreach {category pattern} {root {^clk_root} trunk {^clk_trunk} branch {^clk_branch}} {
+    if {[regexp $pattern $name]} {
+      return $category
+    }
+  }
+  return leaf
+}
+
+# INSERTION DELAY
+# Each register's clock path is walked back to the port. A cell's delay and the wire that it
+# drives count with the cell, the time from the clock edge to the first cell's input is the pin
+# wire, and the last wire into the register counts with the leaves. An inverter on the path swaps
+# the transition that is read before it.
+set categories {wire root trunk branch gate leaf}
+set category_labels {wire "pin wire" root root trunk trunk branch branch gate "clock gates" leaf leaves}
+set registers {}
+if {$core in $clocks} {
+  set registers [concat $members($core,lane) $members($core,port) $members($core,other)]
+}
+foreach corner $corners {
+  foreach category $categories {
+    set stage_sum($corner,$category) 0.0
+  }
+  set walked($corner) 0
+}
+set unwalked 0
+set walk_error ""
+foreach pin $registers {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[catch {clock_stages $iterm $core} stages]} {
+    incr unwalked
+    set walk_error "[get_full_name $pin]: $stages"
+    continue
+  }
+
+  set count [llength $stages]
+  set transitions [lrepeat [expr {2 * $count}] r]
+  set transition r
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    lassign [lindex $stages $index] input output
+    lset transitions [expr {2 * $index + 1}] $transition
+    if {[string match *_inv_* [[[$input getInst] getMaster] getName]]} {
+      set transition [expr {$transition eq "r" ? "f" : "r"}]
+    }
+    lset transitions [expr {2 * $index}] $transition
+  }
+  set points {}
+  set category wire
+  set index 0
+  foreach stage $stages {
+    lassign $stage input output
+    lappend points $input [lindex $transitions $index] $category
+    set category [stage_category [$input getInst]]
+    lappend points $output [lindex $transitions [expr {$index + 1}]] $category
+    incr index 2
+  }
+  lappend points $iterm r leaf
+
+  foreach corner $corners {
+    set previous 0.0
+    set delays {}
+    foreach {point transition category} $points {
+      set late [pin_arrival $point $transition $corner]
+      if {$late eq ""} {
+        set delays ""
+        break
+      }
+      lappend delays $category [expr {$late - $previous}]
+      set previous $late
+    }
+    if {$delays eq ""} {
+      incr unwalked
+      set walk_error "[get_full_name $pin]: no arrival at [plain [[$point getInst] getName]]/[[$point getMTerm] getName] at the $corner corner"
+      continue
+    }
+    foreach {category delay} $delays {
+      set stage_sum($corner,$category) [expr {$stage_sum($corner,$category) + $delay}]
+    }
+    incr walked($corner)
+  }
+}
+
+if {$core in $clocks} {
+  say ""
+  say "Insertion delay of $core at the registers, mean late arrival in ns by stage, limit $clock_latency_limit ns at $check_corner"
+  set header [format "%-24s" stage]
+  foreach corner $corners {
+    append header [format " %8s" $corner]
+  }
+  say $header
+  foreach category $categories {
+    set row [format "%-24s" [dict get $category_labels $category]]
+    foreach corner $corners {
+      if {$walked($corner) == 0} {
+        append row [format " %8s" -]
+      } else {
+        append row [format " %8.3f" [expr {$stage_sum($corner,$category) / $walked($corner)}]]
+      }
+    }
+    say $row
+  }
+  set total_row [format "%-24s" total]
+  set mean_row [format "%-24s" "mean latency"]
+  set count_row [format "%-24s" registers]
+  foreach corner $corners {
+    set total ""
+    if {$walked($corner) > 0} {
+      set total 0.0
+      foreach category $categories {
+        set total [expr {$total + $stage_sum($corner,$category) / $walked($corner)}]
+      }
+    }
+    set latency($corner) ""
+    set arrivals [concat $values($core,$corner,lane) $values($core,$corner,port) $values($core,$corner,other)]
+    lassign [statistics $arrivals] count minimum latency($corner) maximum
+    append total_row [format " %8s" [figure $total 3]]
+    append mean_row [format " %8s" [figure $latency($corner) 3]]
+    append count_row [format " %8d" $walked($corner)]
+    if {$total ne "" && $latency($corner) ne "" && abs($total - $latency($corner)) > 0.0005} {
+      fail [format "stages add up to %.3f ns against a mean latency of %.3f ns at the %s corner" \
+        $total $latency($corner) $corner]
+    }
+  }
+  say $total_row
+  say $mean_row
+  say $count_row
+  if {$unwalked > 0} {
+    fail "$unwalked register clock paths not traced to $core, for example $walk_error"
+  }
+  if {$check_corner in $corners} {
+    if {$latency($check_corner) eq ""} {
+      fail "no register arrivals of $core at the $check_corner corner"
+    } elseif {$latency($check_corner) > $clock_latency_limit} {
+      fail [format "insertion delay of %s %.2f ns at the %s corner against %s ns" \
+        $core $latency($check_corner) $check_corner $clock_latency_limit]
+    }
+  }
+}
+
+# SKEW
+# Registers clocked apart on purpose are left out of the limit and listed.
+if {$core in $clocks} {
+  set exceptions {}
+  foreach exception $clock_skew_exceptions {
+    lassign $exception pattern offset reason
+    if {[llength $exception] != 3 || ![string is double -strict $offset]} {
+      fail "skew exception \"$exception\" is not {instance offset reason}"
+      continue
+    }
+    lappend exceptions $pattern $offset $reason
+    set exception_matches($pattern) 0
+  }
+  set kept {}
+  set excepted {}
+  foreach pin $registers {
+    set name [plain [[[sta::sta_to_db_pin $pin] getInst] getName]]
+    set match ""
+    foreach {pattern offset reason} $exceptions {
+      if {[string match $pattern $name]} {
+        set match [list $pattern $offset $reason]
+        incr exception_matches($pattern)
+        break
+      }
+    }
+    if {$match eq ""} {
+      lappend kept $pin
+    } else {
+      lappend excepted $pin $name {*}$match
+    }
+  }
+  foreach {pattern offset reason} $exceptions {
+    if {$exception_matches($pattern) == 0} {
+      fail "skew exception $pattern matches no register of $core"
+    }
+  }
+
+  say ""
+  say "Skew of $core, spread of the late arrival in ns, limit $clock_skew_limit ns at $check_corner on the registers less exceptions"
+  set header [format "%-28s %6s" group count]
+  foreach corner $corners {
+    append header [format " %9s %6s %6s" "$corner min" max spread]
+  }
+  say $header
+  set kept_mean ""
+  foreach {label group} [list registers $registers "registers less exceptions" $kept "registers and memories" sinks] {
+    set row ""
+    foreach corner $corners {
+      if {$group eq "sinks"} {
+        set arrivals $values($core,$corner,sinks)
+      } else {
+        set arrivals {}
+        foreach pin $group {
+          if {[info exists register_arrival($pin,$corner)]} {
+            lappend arrivals $register_arrival($pin,$corner)
+          }
+        }
+      }
+      lassign [statistics $arrivals] count minimum mean maximum
+      set spread [expr {$count > 0 ? $maximum - $minimum : ""}]
+      append row [format " %9s %6s %6s" [figure $minimum] [figure $maximum] [figure $spread]]
+      if {$label eq "registers less exceptions" && $corner eq $check_corner} {
+        if {$count == 0} {
+          fail "no register arrivals of $core for the skew at the $corner corner"
+        } elseif {$spread > $clock_skew_limit} {
+          fail [format "skew of %s over %d registers %.2f ns at the %s corner against %s ns" \
+            $core $count $spread $corner $clock_skew_limit]
+        }
+        set kept_mean $mean
+      }
+    }
+    say [format "%-28s %6d%s" $label $count $row]
+  }
+
+  if {[llength $excepted] == 0} {
+    say "No skew exceptions"
+  } else {
+    say ""
+    say "Skew exceptions, offset in ns from the mean of the other registers at $check_corner"
+    say [format "%-50s %8s %8s  %s" register offset measured reason]
+    foreach {pin name pattern offset reason} $excepted {
+      set measured -
+      if {[info exists register_arrival($pin,$check_corner)] && $kept_mean ne ""} {
+        set measured [format %+.2f [expr {$register_arrival($pin,$check_corner) - $kept_mean}]]
+      }
+      say [format "%-50s %+8.2f %8s  %s" $name $offset $measured $reason]
+    }
+  }
+}
+
+# WINDOW
 if {$core in $clocks} {
   say ""
   say "Offsets from the mean of the lane registers on $core in ns, window $window ns"
@@ -268,6 +612,374 @@ if {$core in $clocks} {
       }
     }
     say $row
+  }
+}
+
+# ROUTES
+set dbu [$block getDbUnitsPerMicron]
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+set routed [expr {$routed_nets > 0}]
+if {!$routed} {
+  say ""
+  say "Clock net detours and read lengths not measured: no net of $design_file is routed"
+  fail "not routed, so clock net detours and read lengths were not measured"
+}
+
+# Length of a net's detailed route in um, summed between the points of each wire path, or ""
+# when the net has no wire
+proc routed_length {net} {
+  set key [$net getId]
+  if {![info exists ::routed_lengths($key)]} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      set ::routed_lengths($key) ""
+    } else {
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set shape [odb::dbWirePathShape]
+      set length 0
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        set point [$path cget -point]
+        set x [$point x]
+        set y [$point y]
+        while {[$paths getNextShape $shape]} {
+          set point [$shape cget -point]
+          incr length [expr {abs([$point x] - $x) + abs([$point y] - $y)}]
+          set x [$point x]
+          set y [$point y]
+        }
+      }
+      set ::routed_lengths($key) [expr {double($length) / $::dbu}]
+    }
+  }
+  return $::routed_lengths($key)
+}
+
+# Half the perimeter of the box around the centres of a net's pins, in um, and the pin count
+proc pin_spread {net} {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  if {[llength $xs] == 0} {
+    return {0.0 0}
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {($width + $height) / $::dbu}] [llength $xs]]
+}
+
+# CLOCK NET DETOURS
+# The tree of the core clock is every net reached from its port through buffers, inverters and
+# the clock pins of clock gates.
+set tree_nets {}
+set clock_bterm [$block findBTerm $core]
+if {$clock_bterm eq "NULL" || [$clock_bterm getNet] eq "NULL"} {
+  fail "no net on the $core port"
+} else {
+  set queue [list [$clock_bterm getNet]]
+  set reached [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $reached [$net getId]]} continue
+    dict set reached [$net getId] 1
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set input [clock_input [$iterm getInst]]
+      if {$input eq "" || [$input getId] != [$iterm getId]} continue
+      set output [signal_output [$iterm getInst]]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
+if {$routed} {
+  set detours {}
+  set unwired {}
+  set worst_ratio ""
+  set worst_net ""
+  foreach net $tree_nets {
+    set length [routed_length $net]
+    set name [plain [$net getName]]
+    if {$length eq ""} {
+      lappend unwired $name
+      continue
+    }
+    lassign [pin_spread $net] spread pins
+    set ratio ""
+    if {$spread >= 1.0} {
+      set ratio [expr {$length / $spread}]
+      if {$worst_ratio eq "" || $ratio > $worst_ratio} {
+        set worst_ratio $ratio
+        set worst_net $name
+      }
+    }
+    if {$length > $clock_detour_factor * $spread + $clock_detour_margin} {
+      lappend detours [list $name $pins $spread $length $ratio]
+    }
+  }
+
+  say ""
+  say "Clock nets of $core routed longer than $clock_detour_factor x the half perimeter of their pins + $clock_detour_margin um"
+  say [format "%-60s %5s %9s %9s %6s" net pins "hpwl um" "route um" ratio]
+  foreach detour [lsort -real -decreasing -index 3 $detours] {
+    lassign $detour name pins spread length ratio
+    say [format "%-60s %5d %9.1f %9.1f %6s" $name $pins $spread $length \
+      [figure $ratio]]
+  }
+  say [format "%d of %d clock nets over the limit, highest ratio %s on %s" [llength $detours] \
+    [llength $tree_nets] [figure $worst_ratio] $worst_net]
+  if {[llength $detours] > 0} {
+    fail "[llength $detours] clock nets of $core routed longer than $clock_detour_factor x their half perimeter + $clock_detour_margin um"
+  }
+  if {[llength $unwired] > 0} {
+    fail "[llength $unwired] clock nets of $core without a route on a routed design, for example [lindex $unwired 0]"
+  }
+}
+
+# LANE READS
+# Each tap memory output is followed through buffers and inverters, up to read_depth cells deep,
+# to the gates that it reaches. Flattening keeps the lane and tap update names on registers only,
+# so a gate belongs to every lane, and to the tap update, whose registers its fanout reaches before
+# the next register, memory or port, as the floorplan assigns lane cones. A read into a lane must
+# not pass through a cell in the band under the foot of the tap memory columns.
+set read_depth 6
+set lane_instance {^(?:u_mac_ctrl\.)?g_lane\[(\d+)\]\.}
+set update_instance {^u_tap_update\.}
+set tap_memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    lappend tap_memories $inst
+  }
+}
+
+proc in_foot_band {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  lassign $::foot_band left bottom right top
+  return [expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top}]
+}
+
+proc cone_owners {inst} {
+  set key [$inst getId]
+  if {[info exists ::cone_owners($key)]} {
+    return $::cone_owners($key)
+  }
+  set ::cone_owners($key) {}
+  set master [$inst getMaster]
+  set owners {}
+  if {[$master isSequential] || [$master isBlock]} {
+    set name [plain [$inst getName]]
+    if {[regexp $::lane_instance $name -> lane]} {
+      set owners [list $lane]
+    } elseif {[regexp $::update_instance $name]} {
+      set owners update
+    }
+  } else {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend owners {*}[cone_owners [$load getInst]]
+        }
+      }
+    }
+    set owners [lsort -unique $owners]
+  }
+  set ::cone_owners($key) $owners
+  return $owners
+}
+
+proc follow_read {source net nets cells} {
+  lappend nets $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [signal_output $inst]
+    if {![single_stage [$inst getMaster]] || $output eq "" || [$output getNet] eq "NULL"} {
+      lappend ::reads [list $source $iterm $nets $cells]
+    } elseif {[llength $cells] >= $::read_depth} {
+      incr ::deep_reads
+    } else {
+      follow_read $source [$output getNet] $nets [concat $cells [list $inst]]
+    }
+  }
+}
+
+if {[llength $tap_memories] == 0} {
+  fail "no tap memories ($tap_master)"
+} else {
+  set left ""
+  foreach inst $tap_memories {
+    set box [$inst getBBox]
+    if {$left eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax]] left foot right
+    }
+    set left [expr {min($left, [$box xMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    set foot [expr {min($foot, [$box yMin])}]
+  }
+  set foot_band [list $left [expr {$foot - $tap_foot_band_height * $dbu}] $right $foot]
+
+  set reads {}
+  set deep_reads 0
+  foreach inst $tap_memories {
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      follow_read $iterm [$iterm getNet] {} {}
+    }
+  }
+
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[regexp $lane_instance [plain [$inst getName]] -> lane] && $lane ni $lanes} {
+      lappend lanes $lane
+    }
+  }
+  set lanes [lsort -integer $lanes]
+  foreach lane $lanes {
+    set lane_reads($lane) 0
+    set longest($lane) ""
+    set banded($lane) 0
+  }
+  set band_cells [dict create]
+  set lane_firsts [dict create]
+  set update_firsts [dict create]
+  set unrouted_reads 0
+  foreach read $reads {
+    lassign $read source target nets cells
+    set source_name "[plain [[$source getInst] getName]]/[[$source getMTerm] getName]"
+    set target_name "[plain [[$target getInst] getName]]/[[$target getMTerm] getName]"
+    set owners [cone_owners [$target getInst]]
+    if {"update" in $owners} {
+      dict lappend update_firsts $source_name [lindex $cells 0]
+    }
+    set read_lanes [lsearch -all -inline -not -exact $owners update]
+    if {[llength $read_lanes] == 0} continue
+    dict lappend lane_firsts $source_name [lindex $cells 0]
+
+    set length ""
+    if {$routed} {
+      set length 0.0
+      foreach net $nets {
+        set net_length [routed_length $net]
+        if {$net_length eq ""} {
+          incr unrouted_reads
+          set length ""
+          break
+        }
+        set length [expr {$length + $net_length}]
+      }
+    }
+    set band {}
+    foreach cell $cells {
+      if {[in_foot_band $cell]} {
+        lappend band $cell
+      }
+    }
+
+    foreach lane $read_lanes {
+      incr lane_reads($lane)
+      if {$length ne "" && ($longest($lane) eq "" || $length > [lindex $longest($lane) 0])} {
+        set longest($lane) [list $length $source_name $target_name [llength $cells]]
+      }
+      if {[llength $band] > 0} {
+        incr banded($lane)
+      }
+      foreach cell $band {
+        dict lappend band_cells $cell $lane
+      }
+    }
+  }
+
+  say ""
+  say [format "Tap memory reads into the lanes, routed length of their nets, foot band x %.1f to %.1f um, y %.1f to %.1f um" \
+    [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] \
+    [expr {[lindex $foot_band 1] / double($dbu)}] [expr {$foot / double($dbu)}]]
+  say [format "%-5s %6s %7s %10s %6s  %s" lane reads "in band" "longest um" cells "memory pin to lane gate"]
+  foreach lane $lanes {
+    if {$longest($lane) eq ""} {
+      set figures [list - - -]
+    } else {
+      lassign $longest($lane) length source_name target_name cells
+      set figures [list [format %.1f $length] $cells "$source_name to $target_name"]
+    }
+    say [format "%-5s %6d %7d %10s %6s  %s" $lane $lane_reads($lane) $banded($lane) {*}$figures]
+    if {$lane_reads($lane) == 0} {
+      fail "no tap memory reads into lane $lane"
+    } elseif {$banded($lane) > 0} {
+      fail "$banded($lane) tap memory reads into lane $lane pass through the foot band"
+    }
+  }
+  if {[dict size $band_cells] > 0} {
+    say ""
+    say "Cells in the foot band on lane reads"
+    say [format "%-50s %9s %9s %6s  %s" cell "x um" "y um" reads lanes]
+    dict for {cell read_lanes} $band_cells {
+      set box [$cell getBBox]
+      say [format "%-50s %9.1f %9.1f %6d  %s" [plain [$cell getName]] [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [llength $read_lanes] [lsort -unique -integer $read_lanes]]
+    }
+  }
+  if {[llength $lanes] == 0} {
+    fail "no lane instances"
+  }
+  if {$deep_reads > 0} {
+    fail "$deep_reads tap memory reads pass more than $read_depth buffers and were not followed"
+  }
+  if {$unrouted_reads > 0} {
+    fail "$unrouted_reads tap memory reads into the lanes with a net that has no route"
+  }
+
+  # A memory output read by a lane and the tap update is split at the pin when no cell on the
+  # pin's net lies in the foot band and every tap update read leaves the pin through a buffer
+  # that feeds the tap update alone.
+  say ""
+  say "Tap memory outputs read by a lane and the tap update"
+  say [format "%-40s %6s %6s %8s %8s" memory pins split shared "in band"]
+  foreach inst $tap_memories {
+    set memory [plain [$inst getName]]
+    lassign {0 0 0 0} both split shared pin_band
+    foreach iterm [$inst getITerms] {
+      set source_name "$memory/[[$iterm getMTerm] getName]"
+      if {![dict exists $lane_firsts $source_name] || ![dict exists $update_firsts $source_name]} continue
+      incr both
+      set separate 1
+      foreach first [dict get $update_firsts $source_name] {
+        if {$first eq "" || $first in [dict get $lane_firsts $source_name]} {
+          set separate 0
+        }
+      }
+      set near 0
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [in_foot_band [$load getInst]]} {
+          set near 1
+        }
+      }
+      incr pin_band $near
+      if {$separate && !$near} {
+        incr split
+      } else {
+        incr shared
+      }
+    }
+    say [format "%-40s %6d %6d %8d %8d" $memory $both $split $shared $pin_band]
   }
 }
 
