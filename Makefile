@@ -56,7 +56,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(SETTINGS)
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl scripts/parasitics.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/4_place.log flow/place.tcl
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl $(SETTINGS)
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/5_cts.log flow/cts.tcl
 
 $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl $(SETTINGS)

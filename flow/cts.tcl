@@ -91,14 +91,13 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most and
-# the root is buffered every 100 um. No non-default rule, because repair_timing after the tree
-# can stop with ODB-0445 on one. The clock gates form the tree's macro sinks, which
-# the tree builder otherwise clusters in fours across the whole die (a diameter of 1,589 um in
-# run r10): such a leaf net has to cross the memory columns, where the supply via stacks leave
-# almost no horizontal track, and came out 2 to 3 mm long after routing. They are clustered
-# within the register cluster diameter instead.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+# The core clock's tree is grown from the floorplan (flow/clock_tree.tcl). The tree builder buffers
+# the APB clock alone. Liberty's fanout limit of 8 binds clock nets too, so
+# leaf clusters hold 8 sinks at most. No non-default rule, because repair_timing after the tree can
+# stop with ODB-0445 on one. The clock gates are clustered within the register cluster diameter,
+# since clusters of gates across a region made leaf nets that crossed it.
+source flow/clock_tree.tcl
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter \

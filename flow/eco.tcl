@@ -195,16 +195,11 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock: $delayed_gates clock gates of read registers clocked later"
 
-# PORT REGISTERS IN THE WINDOW
+# PORT REGISTERS
 # Port budgets count from the mean clock arrival at all the clock's registers, and the
 # specification holds each register on a port path within a window of that mean at every corner.
-# The tree builder balances them only as well as their clusters allow: the tap_tready register came
-# 0.525 ns before the mean at sign-off in run r24, against 0.5 ns, while in run r23 the same register
-# stood inside. Each core clock port register that arrives earlier than the window less a margin
-# before the mean gets buffers in front of its own clock pin, as far as the paths that leave it
-# allow. A register late by more than that is listed, since this step cannot bring it forward.
-# Arrivals here are late ones, at the slow corner, so each distance from the mean reads 5% longer
-# than the midway figure that sign-off takes.
+# The tree balances the port registers with the rest, so the ECO edits none of their clocks and
+# only lists those outside the window. Arrivals here are late ones at the slow corner.
 source scripts/port_registers.tcl
 set core_registers [dict create]
 set core_clock_pins {}
@@ -214,52 +209,27 @@ foreach cell [all_registers -clock [get_clocks $core_clock_port] -edge_triggered
     lappend core_clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
   }
 }
-proc port_register_clocks {} {
-  set clocks [dict create]
-  dict for {id inst} [port_registers $::block [list $::core_clock_port $::apb_clock_port]] {
-    if {![dict exists $::core_registers $id]} {
-      continue
-    }
-    set cell [get_cells [string map {\\ ""} [$inst getName]]]
-    dict set clocks $id [list $inst [get_pins -of_objects $cell -filter "is_register_clock == 1"]]
-  }
-  return $clocks
+set total 0.0
+foreach pin $core_clock_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
 }
-proc register_mean {} {
-  set total 0.0
-  foreach pin $::core_clock_pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+set port_mean [expr {$total / [llength $core_clock_pins]}]
+set outside 0
+set port_count 0
+dict for {id inst} [port_registers $block [list $core_clock_port $apb_clock_port]] {
+  if {![dict exists $core_registers $id]} {
+    continue
   }
-  return [expr {$total / [llength $::core_clock_pins]}]
-}
-set port_clocks [port_register_clocks]
-set port_mean [register_mean]
-set port_earliest [expr {$port_mean - $port_register_window + $eco_port_window_margin}]
-set port_latest [expr {$port_mean + $port_register_window - $eco_port_window_margin}]
-puts [format "port registers: %d core clock port registers, mean of %d registers %.3f ns, earliest allowed %.3f ns" \
-  [dict size $port_clocks] [llength $core_clock_pins] $port_mean $port_earliest]
-set delayed_ports 0
-dict for {id entry} $port_clocks {
-  lassign $entry inst clock_pin
+  incr port_count
   set name [string map {\\ ""} [$inst getName]]
-  set before [get_property $clock_pin arrival_max_rise]
-  if {$before > $port_latest} {
-    puts [format "port registers: %s clock %.3f ns, later than %.3f ns, left as it is" $name $before $port_latest]
-    continue
-  }
-  if {$before >= $port_earliest} {
-    continue
-  }
-  set out [worst_setup -from [get_cells $name]]
-  set allowed [expr {min($port_earliest - $before, $out - $eco_read_register_out_slack)}]
-  set added [clock_later $inst $clock_pin $allowed 8 port_clock_$delayed_ports]
-  set after [get_property $clock_pin arrival_max_rise]
-  puts [format "port registers: %s out slack %.3f ns, %d buffers, clock %.3f -> %.3f ns" $name $out $added $before $after]
-  if {$added > 0} {
-    incr delayed_ports
+  set arrival [get_property [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"] arrival_max_rise]
+  if {abs($arrival - $port_mean) > $port_register_window} {
+    puts [format "port registers: %s clock %.3f ns, %+.3f ns from the mean" $name $arrival [expr {$arrival - $port_mean}]]
+    incr outside
   }
 }
-puts [format "port registers: %d clocked later, mean now %.3f ns" $delayed_ports [register_mean]]
+puts [format "port registers: %d of %d core clock port registers outside %.2f ns of the mean %.3f ns" \
+  $outside $port_count $port_register_window $port_mean]
 
 # The margins cover the difference between this extraction and sign-off's, which read setup 0.15 ns
 # worse and a few capacitances 5% higher than here (run r17c).

@@ -116,6 +116,20 @@ set cts_cluster_diameter 60
 set cts_macro_cluster_size 4
 set clock_fanout_limit 8
 set cts_buffer_distance 100
+set clock_root_buffer sg13g2_buf_16
+set clock_trunk_buffer sg13g2_buf_16
+set clock_branch_buffer sg13g2_buf_16
+set clock_leaf_buffer sg13g2_buf_8
+set clock_pad_buffer sg13g2_buf_8
+set clock_pad_step 0.13
+set clock_group_tolerance 0.12
+set clock_balance_lift 0.05
+set clock_balance_rounds 3
+set clock_gated_levels 2
+set clock_trunk_distance 1000
+set clock_band_offset 15
+set clock_spine_fanout 4
+set clock_south_span 600
 set memory_clock_buffer sg13g2_buf_8
 set memory_clock_step 0.12
 set memory_clock_advance 0.2
@@ -159,10 +173,8 @@ set eco_memory_lead_limit 0.4
 set eco_read_register_out_slack 0.5
 set eco_read_delay_buffer sg13g2_buf_8
 # The specification holds registers on port paths within 0.5 ns of their mean clock arrival at
-# every corner (with memories in the block). Early port registers are clocked later until they are
-# inside that window by the margin, which covers the ECO's reroutes and sign-off's extraction.
+# every corner (with memories in the block).
 set port_register_window 0.5
-set eco_port_window_margin 0.15
 # The memories' Liberty limit on output capacitance (pF), the share of it that a memory output may
 # drive before it gets a buffer, and that buffer. Sign-off takes 12% more capacitance than the flow's
 # nominal rules, and the ECO's reroute grew one such net from 51 to 58 fF (run r20, 64.8 fF at
