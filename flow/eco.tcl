@@ -235,7 +235,9 @@ puts [format "port registers: %d of %d core clock port registers outside %.2f ns
 # worse and a few capacitances 5% higher than here (run r17c).
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
-repair_setup_without_chains $eco_setup_margin
+# Rebuffer chains are only counted here, because remove_buffers on routed nets inside the
+# incremental global route stops it with GRT-0703 (run r27).
+puts "rebuffer chains: [llength [rebuffer_chains 3]] buffers in chains of three or more, left in place"
 # HOLD
 # Hold buffers go first only where the setup slack of their loads has room for them. Unguarded, the
 # repair put four on one tap update path in run r24 (2.95 ns at the slow corner, behind the read
@@ -248,7 +250,7 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffe
 # are repaired again before the last setup pass.
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-repair_setup_without_chains $eco_setup_margin
+puts "rebuffer chains: [llength [rebuffer_chains 3]] buffers in chains of three or more, left in place"
 
 # STRONGER DRIVERS
 # repair_design left a few nets over their limits on the extracted routes: the tap memories' control
