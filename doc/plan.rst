@@ -589,39 +589,51 @@ avoids crossing a memory column where it can, and the scan chains are ordered in
 the same reason. The nets that must cross (lane sums, tap read data, control copies and clock branches) use crossing
 channels in the power grid, described below.
 
+Each tap memory output is read by a lane in the strip and by the tap update in the south band. After global placement,
+a buffer or inverter on a read with loads on both sides of the ladder's foot is copied for the strip's loads, the band's
+loads get a buffer of their own on the memory's net, and a cell that serves the strip alone is kept above the foot. The
+two reads then part at the memory pin. Placed as one net, a read into lane 1 had run down to an inverter at the foot that
+the tap update shared and back up 620 um (run r26).
+
 Clock tree
 ~~~~~~~~~~
 
-Each clock is built as one tree from its port, with a leaf cluster of at most 8 sinks within 60 um, since the kit's
-fanout limit of 8 holds on clock nets too, and a buffer every 100 um. The clock gates are the tree's macro sinks and are
-clustered in fours within the same 60 um, so that no leaf net spans a memory column. Clock nets take the signal layers,
-Metal2 to Metal5. On Metal4 and Metal5 alone (trial r17d, run r18) the routed tree came out slower than its estimate and
-the lanes had many more hold misses before the ECO.
+The core clock's tree is grown from the floorplan by ``flow/clock_tree.tcl``, which finds the tap memory columns, the
+regions and the sinks by query. Its levels are:
 
-Before the tree is built, every clock gate whose registers lie on one side of the memory columns is moved to their
-centroid, so that its gated tree starts among them (run r17c). The memories are taken off the clock while the tree is
-built. Each then gets a branch of its own, a chain of buffers from the nearest ungated tree buffer on its side of the
-columns. The chain is sized on placement estimates so that the memory is clocked 0.2 ns ahead of the registers' mean
-arrival, because the memory reads bind while the memory inputs have more than 3 ns to spare (run r17c).
+- A root buffer at the ``clk`` pin, whose net runs up the west edge to the south band and along it to a centre buffer.
+- A trunk along the south band, just below the foot of the tap memory columns, with one spine buffer for each group of
+  up to four branches.
+- One branch buffer for each region, at the centre of its sinks: the west band, each lane strip, the east region and
+  the south band in parts of at most 600 um. No clock net above the foot has pins on both sides of a column, since the
+  columns' supply stacks leave no horizontal track across them and such nets were routed round the foot.
+- Below each branch, one level of buffers to the region's clock gates and to its groups of free registers.
+- Below each clock gate, a buffer beside it and two levels to its registers. Below each group of at most 64 free
+  registers, a buffer and three levels. Every register therefore sits behind the same number of cells, and every net
+  has at most 8 loads, the kit's fanout limit.
 
-Two corrections follow the tree builder:
+Groups are split by halving the longer side of their box. A small group gets a chain of single buffers, so it keeps
+the depth of the large ones. Two balancing steps follow on placement estimates. A region whose mean register arrival is
+early gets delay buffers in front of its branch. Then each gate or register group is brought toward the target, the
+mean arrival of the grown tree raised by 0.05 ns, with delay buffers in front of an early one, or, for a late one, a
+feed from the branch net one level up. The APB clock is small and lies in one region, so the tree builder buffers it.
 
-- A net that still drives more than 8 loads has its loads split by position between new buffers of the driver's size.
-- A clock buffer whose loads all lie on one side of a memory column is moved to that side. The builder places buffers
-  at tree nodes that can fall over a column, and the legalizer would move each to the nearer side, so that a chain of
-  delay buffers could cross a column several times.
+Before the tree is grown, every clock gate whose registers lie on one side of the memory columns is moved to their
+centroid (run r17c). The memories are taken off the clock meanwhile. Each then gets a branch of its own, a chain of
+buffers from the nearest tree buffer on its side of the columns, sized on placement estimates so that the memory is
+clocked 0.2 ns ahead of the registers' mean arrival, because the memory reads bind while the memory inputs have more
+than 3 ns to spare (run r17c).
 
-After routing, the ECO sets the memory reads once more on the extracted routes, because some upper tree nets that
-cross a tap memory column are routed round its foot (runs r18 to r20), which moves whole subtrees by 0.3 to 0.5 ns:
+After routing, the ECO can set the memory reads once more on the extracted routes. With the earlier tree, upper nets
+that crossed a tap memory column were routed round its foot (runs r18 to r20) and moved whole subtrees by 0.3 to 0.5 ns:
 
 - A memory whose reads miss 0.3 ns of slack loses buffers from the end of its own chain, as far as its inputs keep 1 ns
   of setup slack and no further than 0.4 ns ahead of the lane registers' mean.
 - Where a read still misses, the clock gate of the registers that take it gets buffers in front of it, as far as the
   paths that leave those registers keep 0.5 ns. The tap update's read registers have gates of their own.
 
-- A core clock register on a port path that arrives more than 0.35 ns before the mean of all the clock's registers
-  gets delay buffers at its own clock pin, as far as the paths that leave it keep 0.5 ns, since sign-off holds those
-  registers within 0.5 ns of that mean (run r24: the ``tap_tready`` register 0.525 ns before it).
+The ECO edits no port register's clock. The tree balances the port registers with the rest, and the ECO lists any that
+lie more than 0.5 ns from the mean of all the clock's registers.
 
 The ECO times the design as sign-off does (run record "r25 ECO timed as sign-off times"): each corner is extracted with
 the rules scaled by that corner's factors, the SDC is read only after the parasitics, so that the port budgets count
@@ -630,8 +642,12 @@ repairs hold first where setup has room for the buffers. A last setup round then
 net keeping its extracted figures, and sizes cells up where slow corner setup is under 0.1 ns, since a resized driver's
 net that the ECO judged on a placement estimate came out 0.2 ns slower once routed (trial r23e).
 
-The project's clock report gives the insertion delay of each group at both corners and holds each memory clock pin,
-and the mean of the port registers, within 0.5 ns of the mean of the lane registers.
+The project's clock report gives the insertion delay of each group at both corners, and the mean register latency by
+stage (pin wire, root, trunk, branch, clock gates and leaves). At the slow corner it holds the mean latency of ``clk``
+at the registers to 2.5 ns and their spread to 0.5 ns, and each memory clock pin, and the mean of the port registers,
+within 0.5 ns of the mean of the lane registers. It lists every ``clk`` net routed longer than twice the half-perimeter of
+its pins plus 100 um, and the longest tap memory read into each lane, and fails on such a net or on a lane read through
+a cell in the band under the columns' foot.
 
 Power grid
 ~~~~~~~~~~

@@ -262,8 +262,8 @@ foreach inst [$block getInsts] {
 # Regions near the pin reach their registers sooner over the trunk. The target is the mean register
 # arrival of the grown tree, a little raised. A region whose mean is early gets delay buffers in
 # front of its branch, and then each gate and register group below a branch is brought to the
-# target: an early one gets delay buffers in front, and a late one is fed from the branch net, one
-# level up. Delay buffers are counted down, since a buffer too many cannot be taken back.
+# target: an early one gets delay buffers in front, and a late one loses its last delay buffer or,
+# without one, is fed from the branch net, one level up. Delay buffers are counted down.
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -353,7 +353,15 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       set output [[$input getInst] findITerm X]
     }
     set offset [expr {[mean [arrivals [tree_sinks [$output getNet]]]] + $shift([$branch getName]) - $target}]
-    if {$offset > $clock_group_tolerance && [$input getNet] ne [[$branch findITerm X] getNet]} {
+    set driver [[lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    if {$offset > $clock_group_tolerance && [string match clk_pad_* [$driver getName]]} {
+      set padded [$input getNet]
+      $input disconnect
+      $input connect [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $padded
+      incr late
+    } elseif {$offset > $clock_group_tolerance && [$input getNet] ne [[$branch findITerm X] getNet]} {
       $input disconnect
       $input connect [[$branch findITerm X] getNet]
       incr late

@@ -353,7 +353,6 @@ repair_setup_without_chains $setup_margin
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

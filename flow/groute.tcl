@@ -49,7 +49,6 @@ repair_setup_without_chains $setup_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
-optimize_mirroring
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion.rpt
 
 # ELECTRICAL ROUNDS

@@ -346,6 +346,125 @@ puts "PLACE scan chains $chain_lengths"
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 
+# MEMORY READS
+# Each tap memory output feeds a lane in the strip beside it and the tap update in the band
+# below the foot of the columns. Placed as one net, a read into a lane ran down to an inverter at
+# the foot that the tap update shared and back up 620 um (run r26). A buffer or inverter with loads
+# on both sides of the foot is copied for the strip's loads, and the band's loads get a buffer of
+# their own on the memory's net, so that the two reads part at the memory pin.
+proc foot_side {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  return [expr {$y >= $::ladder_bottom ? "strip" : "band"}]
+}
+proc single_stage {inst} {
+  return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+proc signal_loads {net driver} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc centre_of {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set copied_cells 0
+set split_reads 0
+foreach memory [$block getInsts] {
+  if {[[$memory getMaster] getName] ne $tap_master} {
+    continue
+  }
+  foreach pin [$memory getITerms] {
+    if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    foreach load [signal_loads $net $pin] {
+      set inst [$load getInst]
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      if {![single_stage $inst] || $output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set strip_loads {}
+      set band_loads {}
+      foreach sink [signal_loads [$output getNet] $output] {
+        lappend [foot_side $sink]_loads $sink
+      }
+      if {[llength $strip_loads] == 0 || [llength $band_loads] == 0} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] memory_read_copy_$copied_cells]
+      [$copy findITerm [[$load getMTerm] getName]] connect $net
+      set copy_net [odb::dbNet_create $block memory_read_copy_net_$copied_cells]
+      [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+      foreach sink $strip_loads {
+        $sink disconnect
+        $sink connect $copy_net
+      }
+      lassign [centre_of $strip_loads] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      lassign [centre_of $band_loads] x y
+      $inst setLocation $x $y
+      incr copied_cells
+    }
+    set band_loads {}
+    set strip_loads {}
+    foreach load [signal_loads $net $pin] {
+      lappend [foot_side $load]_loads $load
+    }
+    if {[llength $strip_loads] == 0 || [llength $band_loads] == 0} {
+      continue
+    }
+    set pins [lmap load $band_loads {get_pins "[string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]"}]
+    lassign [centre_of $band_loads] x y
+    insert_buffer -buffer_cell $memory_read_buffer -net [get_nets [string map {\\ ""} [$net getName]]] -load_pins $pins \
+      -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] \
+      -buffer_name memory_read_split_$split_reads -net_name memory_read_split_net_$split_reads
+    incr split_reads
+  }
+}
+
+# A buffer or inverter that serves the strip alone is kept above the foot, where its loads are.
+set lifted_cells 0
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+foreach memory [$block getInsts] {
+  if {[[$memory getMaster] getName] ne $tap_master} {
+    continue
+  }
+  foreach pin [$memory getITerms] {
+    if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [signal_loads [$pin getNet] $pin] {
+      set inst [$load getInst]
+      lassign [$inst getLocation] x y
+      if {![single_stage $inst] || $y >= $ladder_bottom} {
+        continue
+      }
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set sides [lsort -unique [lmap sink [signal_loads [$output getNet] $output] {foot_side $sink}]]
+      if {$sides eq "strip"} {
+        $inst setLocation $x [expr {$ladder_bottom + $row_height}]
+        incr lifted_cells
+      }
+    }
+  }
+}
+puts "PLACE memory reads: $copied_cells cells copied for the strips, $split_reads reads split at the pin, $lifted_cells cells lifted above the foot"
+
 # PORT BUFFERS AND REPAIR
 # scan_en and scan_mode are constants in both modes, so the timer would leave their nets unbuffered
 # and buffer_ports would skip them. Their case analysis is lifted while the port buffers go in and
@@ -358,7 +477,6 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # SUPPLY

@@ -3,6 +3,15 @@ source flow/settings.tcl
 open_stage $build_dir/6_groute.odb 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# MIRRORING
+# optimize_mirroring breaks ties by the addresses of the nets, which differ from run to run once a
+# session has made and removed nets: runs r23, r24 and r26 parted at it on one flop's orientation.
+# It runs here, on the database as read, where it repeats, and the moved pins' nets are routed
+# again globally.
+global_route -start_incremental
+optimize_mirroring
+global_route -end_incremental
+
 # FILL
 # Fill goes in before detailed routing, where it routes clean. Decap cells are left out, because
 # they break Metal1 spacing in this kit.

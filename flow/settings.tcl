@@ -92,6 +92,7 @@ set ir_drop_limit_pct 3.0
 # PLACEMENT
 set place_density 0.60
 set strip_utilization_limit 0.65
+set memory_read_buffer sg13g2_buf_4
 set scan_flop_map {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -369,3 +370,6 @@ set clock_detour_margin 100
 set tap_foot_band_height 60
 # Registers clocked apart on purpose, left out of the skew limit: {instance glob, offset in ns, reason}
 set clock_skew_exceptions {}
+# Cells of the ECO's useful-skew steps, by name, and the reason that the report gives for the
+# registers behind them
+set clock_skew_steps {read_clock_* "clock gate of memory read registers clocked later by the ECO"}

@@ -477,7 +477,37 @@ if {$core in $clocks} {
 }
 
 # SKEW
-# Registers clocked apart on purpose are left out of the limit and listed.
+# Registers clocked apart on purpose are left out of the limit and listed: those named in the
+# settings, and those behind a cell of a useful-skew step, found by the step's cell names.
+proc skew_step {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    foreach {pattern reason} $::clock_skew_steps {
+      if {[string match $pattern [$driver getName]]} {
+        return $reason
+      }
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 if {$core in $clocks} {
   set exceptions {}
   foreach exception $clock_skew_exceptions {
@@ -499,6 +529,12 @@ if {$core in $clocks} {
         set match [list $pattern $offset $reason]
         incr exception_matches($pattern)
         break
+      }
+    }
+    if {$match eq ""} {
+      set step [skew_step [sta::sta_to_db_pin $pin]]
+      if {$step ne ""} {
+        set match [list step step $step]
       }
     }
     if {$match eq ""} {
@@ -561,7 +597,10 @@ if {$core in $clocks} {
       if {[info exists register_arrival($pin,$check_corner)] && $kept_mean ne ""} {
         set measured [format %+.2f [expr {$register_arrival($pin,$check_corner) - $kept_mean}]]
       }
-      say [format "%-50s %+8.2f %8s  %s" $name $offset $measured $reason]
+      if {$offset ne "step"} {
+        set offset [format %+.2f $offset]
+      }
+      say [format "%-50s %8s %8s  %s" $name $offset $measured $reason]
     }
   }
 }
