@@ -507,9 +507,21 @@ takes parasitics by what the database holds: extracted from detailed routes with
 global routes, else from placement. It reports the late rise arrival at every clock pin, grouped into lane registers,
 port registers (an input port reaches the D pin, or the Q pin reaches an output port, through combinational cells),
 other registers, each memory clock pin and the clock gates, with the skew over registers and memories, for each clock
-and corner. It fails when a memory clock pin, or the mean of the port registers, lies more than 0.5 ns from the mean of
-the lane registers at either corner, or when a clock or one of those groups is missing. The individual port registers
-are left to the sign-off clock check.
+and corner. For ``clk`` at the slow corner it also gives:
+
+- the mean latency at the registers by stage, each cell's delay with the wire that it drives: the pin wire, the root,
+  trunk and branch buffers of the tree, the clock gates, and the levels below them as leaves;
+- the spread over the registers alone, without any register behind a useful-skew step of the ECO (a cell named
+  ``read_clock_*``), each of which is listed with its offset and reason;
+- every clock net routed longer than twice the half-perimeter of its pins plus 100 um;
+- the longest routed tap memory read into each lane, followed through buffers and inverters, and any such cell in the
+  60 um band under the foot of the tap memory columns.
+
+It fails when the mean latency exceeds 2.5 ns, when the registers less the listed ones spread over more than 0.5 ns, when
+a memory clock pin, or the mean of the port registers, lies more than 0.5 ns from the mean of the lane registers at
+either corner, on a detoured clock net or a lane read through the band, when a clock net of a routed design has no
+route, or when a clock or one of those groups is missing. A database without routes fails as not routed. The individual
+port registers are left to the sign-off clock check.
 
 Routed design
 ~~~~~~~~~~~~~
@@ -544,7 +556,8 @@ Results
      - PASS with ``make check-latency`` on commit faab8f9 (RTL of ae8c606): 15 cycles at loop delay 2 and 15 at
        loop delay 17 (195 in all, of which 180 wait for samples n + 1 to n + 15), against 15 in the cycle table
    * - ``make check-clock-tree``
-     - a window of 1 ps on the placed database (``make check-clock-tree-selftest``)
-     - every memory clock pin and the port register mean outside the window
-     - FAIL on ``8_final`` of run r13: ``g_tap_ram[1].u_tap_ram_b`` +0.61 ns at the slow corner, the other five
-       memories within 0.08 ns
+     - a window of 1 ps on the placed database (``make check-clock-tree-selftest``); the finished database of run r26
+     - every memory clock pin and the port register mean outside the window, and "not routed"; on r26, latency 3.37 ns,
+       registers spread over 1.44 ns, five detoured clock nets and 14 lane 0 reads through the foot band
+     - FAIL on ``7_route`` of run r27 (before the ECO): 21 clock nets without a route and 7 lane 0 reads through the foot
+       band, with latency 1.51 ns, registers within 0.46 ns and no detoured clock net

@@ -350,6 +350,17 @@ the run reached it.
      - 0
      - 0 (sign-off DRC)
      - 794,096 (sign-off)
+   * - r27
+     - clock tree grown from the floorplan (commit 6275194; from the ECO on, 83221c0); record "r27 clock tree from the
+       floorplan". Before the ECO, extracted: mean register latency 1.51 ns, registers within 0.46 ns, setup -0.32 ns.
+       ``signoff --only slack,clocks,electrical``: slack and clocks pass, one memory output 75.3 fF against 64 fF
+     - GDS, partial ``signoff``
+     - +0.235 (sign-off)
+     - 0 (sign-off)
+     - +0.081 (sign-off)
+     - 0
+     - 
+     - 
 
 Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of run
 r26, the signed-off run, drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``. ``signoff.csv``

@@ -1,0 +1,154 @@
+r27 Clock tree from the floorplan
+=================================
+
+Release 1.1 (run r26, commit 4cdb934) held its timing by the ECO's clock patches. Its tree, built by the tree builder
+from the clock port, reached the registers at 2.83 to 4.27 ns at the slow corner (mean 3.37 ns, skew 1.44 ns), routed
+upper nets round the foot of the tap memory columns, and left setup at -0.52 ns on the extracted routes before the ECO.
+Three builds of one placed DEF (r23, r24, r26) gave three different trees. This record gives the new tree, the trials that
+shaped it on r26's placed database, the cause of the runs parting, and run r27, the first full run of the new tree.
+
+Tree
+----
+
+``flow/clock_tree.tcl`` grows the core clock's tree from the floorplan, and the plan (section "Clock tree") describes it:
+a root buffer at the ``clk`` pin, a centre buffer and two spines along the south band just below the columns' foot, a
+branch buffer at the centre of the sinks of each region (west band, both lane strips, east region, south band in two
+parts), then one level to the gates and register groups, and two or three levels below them, so every register sits
+behind the same number of cells with fanout 8 at most. Delay buffers then pull the regions and groups toward one target.
+The APB clock is left to the tree builder.
+
+Trials on r26's placed database
+-------------------------------
+
+Each trial ran the clock tree stage on ``4_place.odb`` of r26 (the placement of r23, r24 and r26) and stopped after the
+tree, except where the table says otherwise. Arrivals are late rise at the slow corner on placement estimates, over the
+4,445 ``clk`` registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 12 16 18
+
+   * - trial
+     - change
+     - mean (ns)
+     - registers (ns)
+     - finding
+   * - r26 stage
+     - the release's tree, for reference
+     - 3.18
+     -
+     - setup -0.07 ns after the tree's repair
+   * - r26a
+     - trunk and branches placed, the tree builder below each branch (``-clk_nets``)
+     - 2.37
+     - 1.67 to 2.78
+     - binary levels of one buffer each; a gate with registers in both strips 1.7 ns below its branch
+   * - r26b
+     - own levels of fanout 8 below the branches and gates
+     - 2.47
+     - 1.87 to 3.43
+     - a clock gate driving long wires: slew 0.98 ns at its output
+   * - r26c
+     - a buffer beside each gate, branch-level buffers of drive 16, the root driving the centre buffer directly
+     - 2.08
+     - 1.81 to 2.50
+     - regions balanced, groups not
+   * - r26d
+     - groups brought to the mean of all registers
+     - 2.33
+     - 2.06 to 2.56
+     - the target rose each round
+   * - r26e
+     - groups brought to their region's mean, through global route
+     - 2.41
+     -
+     - setup -0.21 ns after global-route repair
+   * - r26f
+     - one fixed target, rounded to the nearest buffer
+     -
+     -
+     - overshoot, then late groups pulled up: no convergence
+   * - r26g
+     - buffers counted down
+     - 2.15
+     - 1.87 to 2.39
+     - the tree of run r27
+   * - r26i
+     - a late group loses its last delay buffer instead of being fed from the branch
+     - 2.14
+     - 1.96 to 2.31
+     - no clock net without a load
+   * - r26j
+     - r26i with the memory reads split at placement (below), through global route
+     -
+     -
+     - setup +0.05 ns after the tree, -0.02 ns after global-route repair
+
+Run r27
+-------
+
+``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 6275194 (the tree of r26g) started at 04:28
+UTC on 2026-12-21 and stopped in the ECO at 05:10::
+
+    rebuffer chains: 13 buffers in chains of three or more
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+``remove_buffers`` on routed nets inside the ECO's incremental global route stops it. The ECO now counts the chains and
+leaves them (commit 83221c0), and r27 went on from the ECO with ``make finish views THREADS=7`` on that commit (05:14 to
+05:34). The project's clock report on r27's routed database before the ECO (``7_route``, extracted as sign-off extracts)::
+
+    Insertion delay of clk at the registers, mean late arrival in ns by stage, limit 2.5 ns at slow
+    stage                        slow     fast
+    pin wire                    0.048    0.021
+    root                        0.193    0.101
+    trunk                       0.266    0.127
+    branch                      0.150    0.067
+    clock gates                 0.205    0.091
+    leaves                      0.644    0.275
+    total                       1.506    0.683
+
+    registers                      4445      1.25   1.71   0.46      0.59   0.77   0.18
+    0 of 1011 clock nets over the limit, highest ratio 1.88 on clk_gated_47
+    FAIL clock tree: 21 clock nets of clk without a route on a routed design, for example clk_pad_0_1_0
+    FAIL clock tree: 7 tap memory reads into lane 0 pass through the foot band
+
+The 21 nets are delay buffers left without a load when a late group was fed from its branch, which trial r26i cures.
+The memory clock pins stood 0.11 to 0.18 ns ahead of the lane registers' mean by the tree alone. The ECO began at -0.32
+ns of setup and -0.09 ns of hold, both on tap memory reads into lanes 0 and 1, brought four tap memories 0.2 ns
+forward, clocked three read-register gates later (by one, three and five buffers) and added 56 hold buffers; it ended
+at +0.19 ns and +0.05 ns. ``signoff run --only slack,clocks,electrical`` on r27's finished database passed slack (setup
++0.235 ns slow, hold +0.081 ns fast) and clocks (port skew 0.149 ns, latency 1.44 ns), and failed electrical on one pin::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_tap_ram[1].u_tap_ram_a.u_macro/A_DOUT[52] 75.27 fF (at most 64)
+
+On r27's own extraction that output drove 43.2 fF after routing, under the ECO's 70% share, and 75.0 fF after the
+ECO's reroute, beside the buffers that the ECO put on its neighbours.
+
+Memory reads
+------------
+
+In r27 seven lane 0 reads from ``g_tap_ram[0].u_tap_ram_a`` ran through inverters in the row just below the columns'
+foot (x 616 to 631 um, the clock report's list). Placement now copies a buffer or inverter on a read with loads on both
+sides of the foot for the strip's loads, gives the band's loads a buffer of their own on the memory net, and keeps
+strip-only cells above the foot. On r26's floorplan (trial r26j) 83 cells were copied and 164 reads split. A query of the
+placed databases for buffers and inverters on a read, within 60 um below the foot and with loads in a strip, found 17 in
+r27 and 1 in r26j.
+
+Runs parting
+------------
+
+The placed databases of r24 and r26 and their clock tree databases were identical. r23's tree database and the global
+routes of r24 and r26 differed, each first at ``optimize_mirroring`` (``DPL-0020 Mirrored 23331`` against ``23330``)
+and in one flop's orientation (``u_loop_delay.delay_q[163]``, S against FS). Every other step of the tree and global
+route stages repeated in fingerprinted runs. ``optimize_mirroring`` keeps net boxes in a container keyed by net
+address and sorts on wire length alone, so ties follow memory layout, and nets made and removed earlier in the session
+move that layout. Address randomization off (``setarch -R``) did not make it repeat at four threads. Run in a session
+of its own on the database as read, it gave the same result 88 times out of 88. The flow now runs it only at the start
+of the detailed route stage, right after the database is read, inside an incremental global route (trial r27a: two runs
+on r27's global routes gave identical DEF and guides, 22,965 cells mirrored).
+
+Not checked
+-----------
+
+Trials r26a to r26j judged the tree on placement estimates and global routes only. The eco, last and finishing stages
+were not run twice to test that they repeat.
