@@ -378,45 +378,7 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "ECO: $strengthened drivers given a larger size"
 
 # MEMORY OUTPUTS
-# A memory output cannot be sized up, and a tap memory's A_DOUT drove 65.7 fF against its 64 fF
-# at sign-off (run r19), so each memory output whose net exceeds its share of the limit drives a
-# buffer beside its pin, which takes the net's loads.
-set buffered_outputs 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} {
-    continue
-  }
-  set macro [$inst getBBox]
-  set step [expr {round(($macro_halo + 2) * [$block getDefUnits])}]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [get_nets -of_objects [get_pins [pin_of $iterm]]]
-    set capacitance [$net capacitance [sta::cmd_scene] max]
-    if {$capacitance <= $memory_output_cap_share * $memory_output_cap_limit * 1e-12} {
-      continue
-    }
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    lassign [$iterm getAvgXY] ok x y
-    if {abs($x - [$macro xMin]) < $step} {
-      set x [expr {[$macro xMin] - $step}]
-    } elseif {abs($x - [$macro xMax]) < $step} {
-      set x [expr {[$macro xMax] + $step}]
-    } elseif {abs($y - [$macro yMin]) < $step} {
-      set y [expr {[$macro yMin] - $step}]
-    } else {
-      set y [expr {[$macro yMax] + $step}]
-    }
-    set dbu [$block getDefUnits]
-    insert_buffer -buffer_cell $memory_output_buffer -net $net -load_pins $loads \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name memory_output_$buffered_outputs -net_name memory_output_${buffered_outputs}_net
-    puts [format "ECO: %s %.1f fF, buffered" [pin_of $iterm] [expr {$capacitance * 1e15}]]
-    incr buffered_outputs
-  }
-}
-puts "ECO: $buffered_outputs memory outputs buffered"
+puts "ECO: [buffer_memory_outputs memory_output] memory outputs buffered"
 
 eco_end 7_eco
 write_db $build_dir/7_eco_unrepaired.odb

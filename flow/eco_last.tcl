@@ -33,14 +33,21 @@ set report [open $report_dir/7_last_before.txt w]
 puts $report $before
 close $report
 
+# The ECO's reroute can lengthen a memory output that it left unbuffered: in run r27 one grew from
+# 43.2 to 75.0 fF beside the buffers of its neighbours, against a limit of 64 fF. Those outputs are
+# buffered here as the ECO buffers them.
+set crowded [llength [crowded_memory_outputs]]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$worst >= $last_setup_margin} {
-  puts [format "7_last: setup %.3f ns at least the margin of %.2f ns, nothing to do" $worst $last_setup_margin]
+if {$worst >= $last_setup_margin && $crowded == 0} {
+  puts [format "7_last: setup %.3f ns at least the margin of %.2f ns, no memory output over its share, nothing to do" \
+    $worst $last_setup_margin]
   write_db $build_dir/7_last_unrepaired.odb
   exit
 }
-puts [format "7_last: setup %.3f ns under the margin of %.2f ns, sizing up" $worst $last_setup_margin]
+puts [format "7_last: setup %.3f ns against a margin of %.2f ns, %d memory outputs over their share" $worst \
+  $last_setup_margin $crowded]
 eco_begin
+puts "7_last: [buffer_memory_outputs last_memory_output] memory outputs buffered"
 repair_timing -setup -setup_margin $last_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100
 # Hold is repaired only where the sizing left it short, without the flow's hold margin: the ECO

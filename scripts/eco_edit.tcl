@@ -89,3 +89,57 @@ proc eco_end {stage} {
   global_connect
   detailed_route -output_drc $::report_dir/${stage}_drc.rpt -verbose 1
 }
+
+# MEMORY OUTPUTS
+# A memory output cannot be sized up, and a tap memory's A_DOUT drove 65.7 fF against its 64 fF
+# at sign-off (run r19), so each memory output whose net exceeds its share of the limit drives a
+# buffer beside its pin, which takes the net's loads.
+proc crowded_memory_outputs {} {
+  set crowded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [get_nets -of_objects [get_pins "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]]
+      if {[$net capacitance [sta::cmd_scene] max] > $::memory_output_cap_share * $::memory_output_cap_limit * 1e-12} {
+        lappend crowded $iterm
+      }
+    }
+  }
+  return $crowded
+}
+
+proc buffer_memory_outputs {prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set step [expr {round(($::macro_halo + 2) * $dbu)}]
+  set count 0
+  foreach iterm [crowded_memory_outputs] {
+    set inst [$iterm getInst]
+    set macro [$inst getBBox]
+    set pin "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
+    set net [get_nets -of_objects [get_pins $pin]]
+    set capacitance [$net capacitance [sta::cmd_scene] max]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - [$macro xMin]) < $step} {
+      set x [expr {[$macro xMin] - $step}]
+    } elseif {abs($x - [$macro xMax]) < $step} {
+      set x [expr {[$macro xMax] + $step}]
+    } elseif {abs($y - [$macro yMin]) < $step} {
+      set y [expr {[$macro yMin] - $step}]
+    } else {
+      set y [expr {[$macro yMax] + $step}]
+    }
+    insert_buffer -buffer_cell $::memory_output_buffer -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
+    puts [format "%s %.1f fF, buffered" $pin [expr {$capacitance * 1e15}]]
+    incr count
+  }
+  return $count
+}
