@@ -56,8 +56,10 @@ proc place_buffer {name master x y} {
   return $inst
 }
 
-proc drive {inst net_name} {
-  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+# A net is named after its driver with _net added. Named like an instance, its internal nodes in
+# SPEF (name:index) read as pins of that instance and were dropped (STA-1652 on run r28's views).
+proc drive {inst} {
+  set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $net
@@ -115,7 +117,7 @@ proc grow {net items levels prefix master} {
     lassign [centre $group] x y
     set inst [place_buffer ${prefix}_$index $level_master $x $y]
     [$inst findITerm A] connect $net
-    grow [drive $inst ${prefix}_$index] $group [expr {$levels - 1}] ${prefix}_$index $master
+    grow [drive $inst] $group [expr {$levels - 1}] ${prefix}_$index $master
     incr index
   }
 }
@@ -146,7 +148,7 @@ foreach {name x1 y1 x2 y2} $regions {
     lassign [$inst getLocation] x y
     set driver [place_buffer clk_gated_$gate_index $clock_branch_buffer $x $y]
     [$driver findITerm A] connect [$output getNet]
-    grow [drive $driver clk_gated_$gate_index] $items $clock_gated_levels clk_gated_$gate_index $clock_leaf_buffer
+    grow [drive $driver] $items $clock_gated_levels clk_gated_$gate_index $clock_leaf_buffer
     lappend region_items($name) [sink_item $iterm]
     incr gate_index
   }
@@ -174,14 +176,14 @@ foreach {name x1 y1 x2 y2} $regions {
     }
     lassign [centre $group] x y
     set inst [place_buffer clk_free_${name}_$index $clock_branch_buffer $x $y]
-    grow [drive $inst clk_free_${name}_$index] $group [expr {$clock_gated_levels + 1}] clk_free_${name}_$index \
+    grow [drive $inst] $group [expr {$clock_gated_levels + 1}] clk_free_${name}_$index \
       $clock_leaf_buffer
     lappend region_items($name) [sink_item [$inst findITerm A]]
     incr index
   }
   lassign [centre $region_items($name)] x y
   set inst [place_buffer clk_branch_$name $clock_branch_buffer $x $y]
-  grow [drive $inst clk_$name] $region_items($name) 1 clk_${name} $clock_branch_buffer
+  grow [drive $inst] $region_items($name) 1 clk_${name} $clock_branch_buffer
   lappend branches [list [lindex [$inst getLocation] 0] $inst $name]
   puts [format "clock branch: %-14s %4d gates %5d other registers" $name \
     [expr {[llength $region_items($name)] - $index}] [llength $free_items($name)]]
@@ -202,7 +204,7 @@ foreach group $spines {
     incr sum_x [lindex $branch 0]
   }
   set inst [place_buffer clk_trunk_spine_$spine_index $clock_trunk_buffer [expr {$sum_x / [llength $group]}] $band_y]
-  set net [drive $inst clk_trunk_spine_$spine_index]
+  set net [drive $inst]
   foreach branch $group {
     [[lindex $branch 2] findITerm A] connect $net
   }
@@ -215,7 +217,7 @@ foreach inst $spine_insts {
   incr sum_x [lindex [$inst getLocation] 0]
 }
 set centre [place_buffer clk_trunk_centre $clock_trunk_buffer [expr {$sum_x / [llength $spine_insts]}] $band_y]
-set centre_net [drive $centre clk_trunk_centre]
+set centre_net [drive $centre]
 foreach inst $spine_insts {
   [$inst findITerm A] connect $centre_net
 }
@@ -242,10 +244,10 @@ for {set index 1} {$index <= $repeaters} {incr index} {
     set y $band_y
   }
   set inst [place_buffer clk_trunk_$index $clock_trunk_buffer $x $y]
-  [$inst findITerm A] connect [drive $previous clk_trunk_[expr {$index - 1}]]
+  [$inst findITerm A] connect [drive $previous]
   set previous $inst
 }
-[$centre findITerm A] connect [drive $previous clk_trunk_$repeaters]
+[$centre findITerm A] connect [drive $previous]
 puts "clock trunk: root at the pin, $repeaters repeaters, [llength $spine_insts] spines, [llength $branches] branches"
 
 # APB CLOCK
@@ -304,7 +306,7 @@ proc pad {input count name} {
     set buffer [place_buffer ${name}_$index $::clock_pad_buffer $x $y]
     [$buffer findITerm A] connect $source
     $input disconnect
-    $input connect [drive $buffer ${name}_$index]
+    $input connect [drive $buffer]
   }
 }
 
