@@ -233,7 +233,7 @@ puts [format "port registers: %d of %d core clock port registers outside %.2f ns
 
 # The margins cover the difference between this extraction and sign-off's, which read setup 0.15 ns
 # worse and a few capacitances 5% higher than here (run r17c).
-repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+repair_electrical -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 # Rebuffer chains are only counted here, because remove_buffers on routed nets inside the
 # incremental global route stops it with GRT-0703 (run r27).
@@ -248,7 +248,7 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffe
 
 # Hold buffers can land far from their loads (run r13: one drove 403 fF), so slew and capacitance
 # are repaired again before the last setup pass.
-repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+repair_electrical -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 puts "rebuffer chains: [llength [rebuffer_chains 3]] buffers in chains of three or more, left in place"
 

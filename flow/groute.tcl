@@ -35,7 +35,7 @@ set first [summary "before repair, on global-route parasitics"]
 # route of the nets that moved. Hold is left to the clock tree stage and the ECO on the routed
 # database, because each hold buffer here reroutes its nets globally, and one hold pass at this
 # stage had not ended after 20 minutes.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_design.rpt
@@ -46,7 +46,7 @@ repair_setup_without_chains $setup_margin
 
 # Setup repair removes buffers that repair_design put in, which left long lane nets over the
 # slew and capacitance limits (run r13), so both are repaired once more.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion.rpt
@@ -63,7 +63,7 @@ for {set round 1} {$round <= $electrical_rounds} {incr round} {
   if {$violations == 0} {
     break
   }
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_electrical -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion.rpt

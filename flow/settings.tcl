@@ -307,6 +307,17 @@ proc write_stage {name} {
   write_db $::build_dir/$name.odb
 }
 
+# ELECTRICAL REPAIR
+# scan_en and scan_mode are constants in the functional SDC, so repair_design leaves their trees
+# alone, while sign-off judges their slew in both modes. In run r28 a scan_en branch of sg13g2_buf_1
+# came to 2.761 ns at the slow corner against 2.507 ns, after the global and ECO repairs had passed
+# it by. The case analysis is lifted while the repair runs.
+proc repair_electrical {args} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 # REBUFFER CHAINS
 # Setup repair can string dozens of buffers in series on one net and then fail on it: run r19 had
 # 29 of them (rebuffer15438 to rebuffer15466) on a divider path, its worst at global route, -0.61 ns;
