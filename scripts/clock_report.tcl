@@ -796,8 +796,10 @@ if {$routed} {
 # to the gates that it reaches. Flattening keeps the lane and tap update names on registers only,
 # so a gate belongs to every lane, and to the tap update, whose registers its fanout reaches before
 # the next register, memory or port, as the floorplan assigns lane cones. A read into a lane must
-# not pass through a cell in the band under the foot of the tap memory columns.
-set read_depth 6
+# not pass through a cell in the band under the foot of the tap memory columns. Repair strings up
+# to three wire buffers on a read from the top of a column, and the split, a copied inverter and hold
+# buffers come on top, so 6 cells were too few in run r28.
+set read_depth 16
 set lane_instance {^(?:u_mac_ctrl\.)?g_lane\[(\d+)\]\.}
 set update_instance {^u_tap_update\.}
 set tap_memories {}
