@@ -307,6 +307,18 @@ proc write_stage {name} {
   write_db $::build_dir/$name.odb
 }
 
+# SPEF
+# OpenSTA only warns about a SPEF node that it cannot place, and drops the resistors and
+# capacitors on it. In run r28, where clock nets bore their drivers' names, 821 nets were read so
+# (STA-1652), so any warning of the SPEF reader stops the session.
+proc read_spef_checked {args} {
+  tee -quiet -variable ::spef_log [list read_spef {*}$args]
+  set warnings [regexp -all -line {^\[WARNING STA-16[0-9][0-9]\]} $::spef_log]
+  if {$warnings > 0} {
+    error "$warnings SPEF reader warnings on [lindex $args end]"
+  }
+}
+
 # ELECTRICAL REPAIR
 # scan_en and scan_mode are constants in the functional SDC, so repair_design leaves their trees
 # alone, while sign-off judges their slew in both modes. In run r28 a scan_en branch of sg13g2_buf_1

@@ -152,7 +152,7 @@ if {[regexp {^spef_(.*)$} $view -> corner]} {
 
 proc read_view_parasitics {} {
   foreach corner $::corners {
-    read_spef -corner $corner $::view_dir/${::design}_$corner.spef
+    read_spef_checked -corner $corner $::view_dir/${::design}_$corner.spef
   }
 }
 

@@ -97,10 +97,10 @@ proc write_results {file results} {
 if {$role eq "flat"} {
   read_corner_libraries
   read_db $final_odb
-  read_spef $view_dir/${design}_$corner.spef
+  read_spef_checked $view_dir/${design}_$corner.spef
   set ::clock_tree_built 1
   read_sdc_as_compared
-  read_spef $view_dir/${design}_$corner.spef
+  read_spef_checked $view_dir/${design}_$corner.spef
 
   set results {}
   foreach port $sample_ports {
@@ -124,7 +124,7 @@ if {$role eq "netlist"} {
   read_corner_libraries
   read_verilog $view_dir/$design.v
   link_design $design
-  read_spef $view_dir/${design}_$corner.spef
+  read_spef_checked $view_dir/${design}_$corner.spef
   set sdc_file $view_dir/$design.sdc
   read_constraints
   write_results $result_dir/netlist_$corner.tcl [worst]

@@ -48,7 +48,7 @@ proc load_parasitics {spef} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
-    read_spef $spef
+    read_spef_checked $spef
     file delete $spef
     return "extracted from the detailed routes ($wired nets)"
   }
@@ -78,7 +78,7 @@ proc extract_stage {stage {estimate 1}} {
   set ::env(BUILD_DIR) $::build_dir
   exec openroad -exit -no_init -threads $::threads -log $::report_dir/${stage}_extract.log flow/extract.tcl 2>@1
   foreach corner $::corners {
-    read_spef -corner $corner $::build_dir/${stage}_$corner.spef
+    read_spef_checked -corner $corner $::build_dir/${stage}_$corner.spef
   }
   if {$estimate} {
     est::set_parasitics_src placement
