@@ -112,7 +112,9 @@ leaves them (commit 83221c0), and r27 went on from the ECO with ``make finish vi
     FAIL clock tree: 21 clock nets of clk without a route on a routed design, for example clk_pad_0_1_0
     FAIL clock tree: 7 tap memory reads into lane 0 pass through the foot band
 
-The 21 nets are delay buffers left without a load when a late group was fed from its branch, which trial r26i cures.
+These figures, and every extracted figure of r27 and r28 below, were read from SPEF in which the tree's own nets had
+partial parasitics (section "Run r28"), so the tree's delays in them are low by an amount not measured. The 21 nets are
+delay buffers left without a load when a late group was fed from its branch, which trial r26i cures.
 The memory clock pins stood 0.11 to 0.18 ns ahead of the lane registers' mean by the tree alone. The ECO began at -0.32
 ns of setup and -0.09 ns of hold, both on tap memory reads into lanes 0 and 1, brought four tap memories 0.2 ns
 forward, clocked three read-register gates later (by one, three and five buffers) and added 56 hold buffers; it ended
@@ -174,9 +176,10 @@ net reads as a pin of the instance, so 821 nets had partial parasitics (``STA-16
 ``_net`` after the driver's name (commit a9b5767). Electrical failed on a ``scan_en`` branch of ``sg13g2_buf_1``, 2.761 ns
 of slew at the slow corner against 2.507 ns: ``scan_en`` is a constant in the functional SDC, so the global-route and ECO
 repairs had passed it by. They now lift the scan ports' case analysis while they run (commit a8acc6b). The project's
-clock report failed on one read through more than six buffers, its depth limit, now 16 (commit 6f3181c); with that
-limit it passes on r28's finished database (mean latency 1.50 ns, registers less the listed step 0.33 ns, no detoured
-clock net, no lane read through the foot band).
+clock report failed on one read through more than six buffers, its depth limit, now 16 (commit 6f3181c). The project's
+own SPEF reads had accepted the partial parasitics with warnings only; they now stop on any warning of the SPEF reader
+(commit 5611610), and the clock report, run on r28's finished database, fails with ``parasitics not read: 1001 SPEF
+reader warnings``, while on r26's it reads every net.
 
 Not checked
 -----------
