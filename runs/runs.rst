@@ -352,8 +352,9 @@ the run reached it.
      - 794,096 (sign-off)
    * - r27
      - clock tree grown from the floorplan (commit 6275194; from the ECO on, 83221c0); record "r27 clock tree from the
-       floorplan". Before the ECO, extracted: mean register latency 1.51 ns, registers within 0.46 ns, setup -0.32 ns.
-       ``signoff --only slack,clocks,electrical``: slack and clocks pass, one memory output 75.3 fF against 64 fF
+       floorplan". Before the ECO, extracted with partial parasitics on the tree's nets: mean register latency 1.51 ns,
+       registers within 0.46 ns, setup -0.32 ns. ``signoff --only slack,clocks,electrical``: slack and clocks pass, one
+       memory output 75.3 fF against 64 fF
      - GDS, partial ``signoff``
      - +0.235 (sign-off)
      - 0 (sign-off)
@@ -361,6 +362,17 @@ the run reached it.
      - 0
      - 
      - 
+   * - r28
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of a9eea16 (memory reads split, mirroring at
+       detailed routing): ``SIGNOFF FAIL``, 19 passed; tree nets named like their drivers (netlist unreadable, partial
+       parasitics), ``scan_en`` slew 2.761 ns against 2.507 ns
+     - GDS, ``signoff`` run
+     - -0.03 (global route)
+     - -0.03 (global route)
+     - +0.01 (global route)
+     - 0
+     - 0 (sign-off DRC)
+     - 765,760 (sign-off)
 
 Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of run
 r26, the signed-off run, drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``. ``signoff.csv``
