@@ -7,8 +7,9 @@ bin streams of the transform engine. Configuration, clocks, resets and scan ente
 own power grid on TopMetal1 and leaves TopMetal2 to the chip. What the block does at its ports is given in the interface
 specification (Kinver-EC interface).
 
-The figures below that come from a layout stand together in the table of run figures at the end, from run r26, the
-signed-off run of release 1.1. The items still open are listed on the project's front page under Open items.
+The figures below that come from a layout stand together in the table of run figures at the end, from run r29, the
+candidate of release 1.2 with the clock tree grown from the floorplan, beside those of run r26, the signed-off run of
+release 1.1. The items still open are listed on the project's front page under Open items.
 
 Hand-off views
 --------------
@@ -60,7 +61,9 @@ views":
 * Clock to output is the latest arrival at the corner, and the fast model gives that figure for hold too.
 
 Sign-off timing of the chip should therefore read the block flat from the netlist, parasitics and SDC, or leave the
-margin that the run record gives at the block's inputs.
+margin that the run record gives at the block's inputs. On the views of run r29 (``make compare-models``) the netlist,
+SPEF and SDC gave the database's own worst slacks at both corners, and the models read port slacks from 0.03 ns below
+to 0.24 ns above the flat block's at the inputs, and from 0.09 ns below to 0.14 ns above at the outputs.
 
 Outline and pins
 ----------------
@@ -401,8 +404,9 @@ estimates:
 Run figures
 -----------
 
-These figures come from the finished layout of run r26, the signed-off run of release 1.1 (the run record "r25 ECO
-timed as sign-off times", section "Run r26", and its report excerpt). Clock latency is the delay from the clock pin to the register clock pins.
+These figures come from the finished layout of run r29 (commit 5611610, the run record "r27 clock tree from the
+floorplan", and its report excerpt), with release 1.1's run r26 in brackets where it differs. Clock latency is the delay
+from the clock pin to the register clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -414,57 +418,57 @@ timed as sign-off times", section "Run r26", and its report excerpt). Clock late
      - fast
      - source
    * - ``clk`` latency, mean over all ``clk`` registers (the port budgets' reference)
-     - 3.32 ns
-     - 2.14 ns
-     - 1.46 ns
+     - 1.82 ns (3.32)
+     - 1.18 ns (2.14)
+     - 0.81 ns (1.46)
      - sign-off clocks
    * - ``clk`` late arrival at registers and memories, minimum, mean and maximum
-     - 2.83, 3.37, 4.27 ns
+     - 1.51, 1.88, 3.22 ns (2.83, 3.37, 4.27)
      -
-     - 1.20, 1.60, 2.04 ns
+     - 0.73, 0.88, 1.46 ns (1.20, 1.60, 2.04)
      - own clock report
-   * - ``clk`` skew over registers and memories
-     - 1.44 ns
+   * - ``clk`` spread over the registers, less the 196 behind the ECO's later read-register gates
+     - 0.30 ns
      -
-     - 0.84 ns
+     - 0.17 ns
      - own clock report
    * - ``clk`` memory clock pins from the lane registers' mean (window 0.5 ns)
-     - 0.25 to 0.44 ns ahead
+     - 0.21 to 0.35 ns ahead (0.25 to 0.44)
      -
-     - 0.08 to 0.24 ns ahead
+     - 0.13 to 0.15 ns ahead (0.08 to 0.24)
      - own clock report
    * - ``clk`` port registers, worst distance from the mean (limit 0.5 ns)
-     - 0.300 ns, worst over the corners
+     - 0.158 ns, worst over the corners (0.300)
      -
      -
      - sign-off clocks
    * - ``pclk`` late arrival at registers, minimum, mean and maximum
-     - 1.34, 1.42, 1.55 ns
+     - 1.17, 1.26, 1.42 ns (1.34, 1.42, 1.55)
      -
-     - 0.57, 0.61, 0.67 ns
+     - 0.49, 0.53, 0.60 ns (0.57, 0.61, 0.67)
      - own clock report
    * - ``pclk`` skew over registers
-     - 0.21 ns
+     - 0.25 ns (0.21)
      -
-     - 0.10 ns
+     - 0.11 ns (0.10)
      - own clock report
    * - clock slew at register clock pins
      -
-     - 112 ps
+     - 111 ps (112)
      -
      - sign-off
    * - setup WNS, ``func``
-     - +0.214 ns
-     - +1.85 ns
-     - +2.72 ns
+     - +0.381 ns (+0.214)
+     - +1.99 ns (+1.85)
+     - +2.75 ns (+2.72)
      - sign-off slack
    * - hold WNS, ``func``
-     - +0.201 ns
-     - +0.169 ns
-     - +0.066 ns
+     - +0.286 ns (+0.201)
+     - +0.159 ns (+0.169)
+     - +0.067 ns (+0.066)
      - sign-off slack
    * - ``shift``, worst setup and hold WNS over the corners
-     - +1.91 ns, +0.066 ns
+     - +2.26 ns, +0.067 ns (+1.91, +0.066)
      -
      -
      - sign-off slack
@@ -480,12 +484,12 @@ timed as sign-off times", section "Run r26", and its report excerpt). Clock late
      - sign-off electrical
    * - power on the bench workload
      -
-     - 49.4 mW
+     - 45.0 mW (49.4)
      -
      - sign-off power
    * - static IR drop, worst rail, ideal supply on every strap
      -
-     - 0.057% (0.69 mV)
+     - 0.051%, 0.61 mV (0.057%, 0.69 mV)
      -
      - sign-off ir
    * - scan chain lengths, chains 0 to 7

@@ -181,8 +181,110 @@ own SPEF reads had accepted the partial parasitics with warnings only; they now 
 (commit 5611610), and the clock report, run on r28's finished database, fails with ``parasitics not read: 1001 SPEF
 reader warnings``, while on r26's it reads every net.
 
+Run r29
+-------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 5611610 (r28's flow with the nets named
+apart, the scan repair and the SPEF guard) ran from 06:55 to 08:10 UTC on 2026-12-21. Two earlier starts of commits
+a9b5767 and a8acc6b were stopped before detailed routing when r28's sign-off showed the next fault. It gave::
+
+    SIGNOFF PASS kinver_ec: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    FAIL clock tree: 1 clock nets of clk routed longer than 2.0 x their half perimeter + 100 um
+
+Every other project check passed. The net is ``read_clock_2_2_net15258`` (218.0 um for 38.9 um), between two of the ECO's
+delay buffers in front of the tap update's read-data gate, in the band under ``A_0``. It stands in ``signoff/pending``.
+
+The project's clock report on r29, at the slow corner, before the ECO (``7_route``) and finished (``8_final``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - figure
+     - before the ECO
+     - finished
+     - r26 finished
+   * - mean ``clk`` latency at the registers
+     - 1.86 ns
+     - 1.88 ns
+     - 3.37 ns
+   * - registers, min to max (spread)
+     - 1.73 to 2.02 (0.30)
+     - 1.73 to 3.22 (1.49)
+     - 2.83 to 4.27 (1.44)
+   * - registers less those behind the ECO's read-register gates
+     - all 4,445
+     - 4,249: 1.73 to 2.02 (0.30)
+     -
+   * - registers and memories, spread
+     - 0.43 ns
+     - 1.71 ns
+     - 1.44 ns
+   * - memory clock pins from the lane registers' mean
+     - 0.19 to 0.25 ahead
+     - 0.21 to 0.35 ahead
+     - 0.25 to 0.44 ahead
+   * - clock nets over twice their half-perimeter plus 100 um
+     - 0 of 987 (highest ratio 1.82)
+     - 1 of 998
+     - 5
+   * - lane reads through the foot band
+     - 0
+     - 0
+     - 14 (lane 0)
+
+The mean latency of the finished layout by stage: pin wire 0.046 ns, root buffer 0.207 ns, trunk (centre and spine)
+0.470 ns, branch 0.173 ns, clock gates 0.203 ns, and the levels below them with any delay buffers 0.775 ns. The trunk's
+centre and spine buffers each drive about 0.2 pF of wire along the band. Sign-off gave 1.82 ns as the clock latency
+and 0.158 ns of port register skew (r26: 3.32 ns and 0.300 ns).
+
+The ECO's edits beside r26's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - edit
+     - r29
+     - r26
+   * - setup and hold before the ECO, extracted
+     - -0.85 ns, -0.07 ns
+     - -0.52 ns, -0.36 ns
+   * - memories brought forward
+     - 4, by one buffer each (0.10 to 0.11 ns)
+     - 4, by one to three buffers (0.10 to 0.35 ns)
+   * - read-register gates clocked later
+     - 3: lane 1 operand (1 buffer), tap update data (3), read data (11, 1.09 ns)
+     - 5: tap update active (1), data (2), read data (7), two bin gates (2 and 1)
+   * - port registers clocked later
+     - none
+     - 42
+   * - hold buffers
+     - 156
+     - 162
+   * - cells resized
+     - 6 (ECO), last round none
+     - 20 (ECO), 3 (last round)
+   * - memory outputs buffered
+     - 17 (ECO), 2 (last round)
+     - 17 (ECO)
+   * - setup and hold after the last round, extracted
+     - +0.32 ns, +0.04 ns
+     - +0.16 ns, +0.04 ns
+
+The worst path before the ECO in r29 is the APB read-back of ``g_tap_ram[0].u_tap_ram_a`` into
+``u_tap_update.access_rdata_q[22]``: 5.47 ns of clock to output, then ``place9279`` (``sg13g2_buf_1``, placed by the
+first repair) driving 246 fF from the strip beside ``A_0`` to a gate under lane strip 1 (1.21 ns), -0.848 ns in all.
+
+The longest routed tap memory read into each lane (finished layout): lane 0 1,003 um (``g_tap_ram[0].u_tap_ram_a``
+``A_DOUT[18]``), lane 1 2,151 um (``A_DOUT[63]`` of the same memory), lane 2 592 um (``g_tap_ram[1].u_tap_ram_b``
+``A_DOUT[23]``), lane 3 1,613 um (``g_tap_ram[1].u_tap_ram_a`` ``A_DOUT[58]``). The report counts 3 of 192 outputs
+read by a lane and the tap update as split at the pin: placement splits them, but the repair of long wires then strings
+buffers from the upper pins down the column face that carry both reads.
+
 Not checked
 -----------
 
-Trials r26a to r26j judged the tree on placement estimates and global routes only. The eco, last and finishing stages
-were not run twice to test that they repeat.
+Trials r26a to r26j judged the tree on placement estimates and global routes only. No two full runs of one commit were
+compared, and the eco, last and finishing stages were not run twice to test that they repeat. The setup before the ECO
+was not met (-0.85 ns against -0.10 ns), and why global-route repair left ``place9279`` at drive 1 was not examined.

@@ -373,7 +373,17 @@ the run reached it.
      - 0
      - 0 (sign-off DRC)
      - 765,760 (sign-off)
+   * - r29
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of 5611610 (nets named apart, scan repair,
+       SPEF guard): ``SIGNOFF PASS``, 28 passed; project clock report fails on one ECO delay-chain net; not signed off
+     - GDS, ``signoff`` run
+     - +0.381 (sign-off)
+     - 0 (sign-off)
+     - +0.067 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 765,980 (sign-off)
 
 Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of run
-r26, the signed-off run, drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``. ``signoff.csv``
-holds the main figures of r26, written by ``signoff run --record``.
+r29, drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``. ``signoff.csv`` holds the main figures
+of r26, the signed-off run, written by ``signoff run --record``.
