@@ -282,9 +282,26 @@ The longest routed tap memory read into each lane (finished layout): lane 0 1,00
 read by a lane and the tap update as split at the pin: placement splits them, but the repair of long wires then strings
 buffers from the upper pins down the column face that carry both reads.
 
+Run r30
+-------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit de8b768 (branch ``eco-sizing-first``, not
+merged) ran from 08:18 to 08:58 UTC on 2026-12-21. Its only change to r29's flow is in the ECO, which sizes cells on
+setup paths before any clock moves. Up to the ECO the two runs gave identical databases: the md5 sums of
+``4_place.odb``, ``4_place.def``, ``5_cts.odb``, ``6_groute.odb``, ``7_route_unrepaired.odb`` and ``7_route.odb`` of
+r29 and r30 are equal. In the ECO the sizing resized 41 cells, and the read-back path of r29 then stood at +0.045 ns, so
+the read-data gate took two delay buffers (r29: 11) and no other gate was clocked later. The ECO then stopped in its
+first ``repair_design``::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_38741_/Y' and net '_11265_' at grid (838800,
+    522000): found route to 1 pins, expected 2
+
+A resized cell's pin no longer meets the incremental global route of its net at that point. The order was not tried
+further.
+
 Not checked
 -----------
 
 Trials r26a to r26j judged the tree on placement estimates and global routes only. No two full runs of one commit were
-compared, and the eco, last and finishing stages were not run twice to test that they repeat. The setup before the ECO
+compared (r29 and r30 share every stage's script up to the ECO and match there), and the eco, last and finishing stages were not run twice to test that they repeat. The setup before the ECO
 was not met (-0.85 ns against -0.10 ns), and why global-route repair left ``place9279`` at drive 1 was not examined.

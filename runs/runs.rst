@@ -383,6 +383,17 @@ the run reached it.
      - 0
      - 0 (sign-off DRC)
      - 765,980 (sign-off)
+   * - r30
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of de8b768 (branch, not merged: the ECO sizes
+       setup paths before any clock moves): databases identical to r29's through detailed routing; the ECO stopped
+       with RSZ-0074 in its first ``repair_design``
+     - detailed route, ECO stopped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
 
 Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of run
 r29, drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``. ``signoff.csv`` holds the main figures

@@ -90,9 +90,13 @@ figures before the ECO, the clock report run on its `7_route` database. The exce
   outputs as split at the pin. Longest routed read into each lane in r29: lane 0 1,003 um, lane 1 2,151 um, lane 2
   592 um, lane 3 1,613 um.
 - **Two runs of one commit.** The runs parted at `optimize_mirroring`, which breaks ties by net addresses; it now runs
-  where it repeats (run record r27, section "Runs parting"). Two full runs of one commit have not yet been compared, and
-  the ECO, last round and finishing stages were not tested for repeating. Release runs A and B of 1.2 and the tag `v1.2`
-  wait for the pending row above.
+  where it repeats (run record r27, section "Runs parting"). Runs r29 (commit 5611610) and r30 (commit de8b768, whose
+  only change is in the ECO) gave identical placed, clock tree, global-route and routed databases at `THREADS=8`. Two
+  full runs of one commit have not yet been compared, and the ECO, last round and finishing stages were not tested for
+  repeating. Release runs A and B of 1.2 and the tag `v1.2` wait for the pending row above.
+- **ECO order.** Sizing setup paths before any clock moves (run r30, branch `eco-sizing-first`) cut the read-data gate's
+  delay chain from 11 buffers to 2, but the ECO's first `repair_design` then stopped with RSZ-0074 on a resized cell's
+  net. The branch is not merged.
 - In the last setup round's session the wires of the nets on resized cells are already gone when it comes to clear
   them, and the detailed router routes them again from the new global routes (DRC clean in r26 and r29); what removes
   them was not found.
