@@ -73,7 +73,7 @@ figures before the ECO, the clock report run on its `7_route` database. The exce
 
 ## Open items
 
-- **Clock report, one ECO net (pending row `check-clock-tree`).** In r29 the net `read_clock_2_2_net15258`, between two
+- **Clock report, one ECO net (pending row `check-clock-tree`).** In r29 (commit 5611610) the net `read_clock_2_2_net15258`, between two
   of the 11 delay buffers that the ECO puts in front of the tap update's read-data gate, is routed 218 um for a 38.9 um
   span in the band under the columns. Every net of the tree itself is within the limit before and after the ECO. Its
   cause was not analysed further, and no fix has been tried.
@@ -81,13 +81,13 @@ figures before the ECO, the clock report run on its `7_route` database. The exce
   -0.52 ns), on the APB read-back of a tap memory into `u_tap_update.access_rdata_q`: 5.47 ns of clock to output at the
   slow corner, then an `sg13g2_buf_1` from placement (`place9279`) driving 246 fF from the strip beside `A_0` to a
   multiplexer gate under lane strip 1, 1.21 ns. The ECO meets it by clocking that register's gate 1.09 ns later and
-  brings four memories 0.1 ns forward. Two attempts: the tree from the floorplan (r27, whose -0.32 ns was read with
-  partial clock parasitics) and the reads split at placement (r28, -0.35 ns, likewise). The figures that r29 gives
+  brings four memories 0.1 ns forward. Two attempts: the tree from the floorplan (r27, commit 6275194, whose -0.32 ns was read with
+  partial clock parasitics) and the reads split at placement (r28, commit a9eea16, -0.35 ns, likewise). The figures that r29 gives
   are the first read with whole parasitics. Why repair at global route left that buffer at drive 1 was not examined.
 - **Reads parting at the memory pin.** Placement splits each tap memory read between the strip and the band (164 reads,
-  83 cells copied), and no lane read passes a cell at the columns' foot (r29). But the repair of long wires then strings
+  83 cells copied), and no lane read passes a cell at the columns' foot (r29, commit 5611610). But the repair of long wires then strings
   buffers from a memory's upper pins down the column face that carry both reads, so the clock report counts 3 of 192
-  outputs as split at the pin. Longest routed read into each lane in r29: lane 0 1,003 um, lane 1 2,151 um, lane 2
+  outputs as split at the pin. Longest routed read into each lane in r29 (commit 5611610): lane 0 1,003 um, lane 1 2,151 um, lane 2
   592 um, lane 3 1,613 um.
 - **Two runs of one commit.** The runs parted at `optimize_mirroring`, which breaks ties by net addresses; it now runs
   where it repeats (run record r27, section "Runs parting"). Runs r29 (commit 5611610) and r30 (commit de8b768, whose
@@ -98,7 +98,7 @@ figures before the ECO, the clock report run on its `7_route` database. The exce
   delay chain from 11 buffers to 2, but the ECO's first `repair_design` then stopped with RSZ-0074 on a resized cell's
   net. The branch is not merged.
 - In the last setup round's session the wires of the nets on resized cells are already gone when it comes to clear
-  them, and the detailed router routes them again from the new global routes (DRC clean in r26 and r29); what removes
+  them, and the detailed router routes them again from the new global routes (DRC clean in r26, commit 4cdb934, and r29, commit 5611610); what removes
   them was not found.
 - Seed-2 mutant 17 survives the bench, since the specification fixes neither the APB wait states during a write-back nor
   the order against a configuration copy (the verification notes, section "Mutants and coverage").
@@ -112,7 +112,7 @@ timing met. Release 1.2 is not tagged (see Open items).
 The hand-off views come from `make views` on the finished database and are not committed: GDS with the kit's memory
 layouts, an abstract LEF, Liberty models at the slow and fast corners, the netlist with and without supply pins, SPEF at
 the slow and fast extraction corners, the SDC of both modes and the pin-order file. The integration notes (Kinver-EC
-integration notes) describe them. `make compare-models` on run r29's views gave the database's worst slacks again from
+integration notes) describe them. `make compare-models` on the views of run r29 (commit 5611610) gave the database's worst slacks again from
 the views' netlist, SPEF and SDC at both corners, and Liberty models within -0.09 to +0.24 ns of the flat block's port
 slacks.
 
