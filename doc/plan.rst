@@ -591,9 +591,11 @@ channels in the power grid, described below.
 
 Each tap memory output is read by a lane in the strip and by the tap update in the south band. After global placement,
 a buffer or inverter on a read with loads on both sides of the ladder's foot is copied for the strip's loads, the band's
-loads get a buffer of their own on the memory's net, and a cell that serves the strip alone is kept above the foot. The
-two reads then part at the memory pin. Placed as one net, a read into lane 1 had run down to an inverter at the foot that
-the tap update shared and back up 620 um (run r26).
+loads get a buffer of their own on the memory's net, placed beside the memory pin, and a cell that serves the strip
+alone is kept above the foot. The two reads then part at the memory pin. Placed as one net, a read into lane 1 had run
+down to an inverter at the foot that the tap update shared and back up 620 um (run r26). With the band's buffer at the
+centre of its loads instead, repair strung wire buffers from the pin down the column face that carried both reads
+(run r29: 3 of 192 outputs split at the pin).
 
 Clock tree
 ~~~~~~~~~~
@@ -621,8 +623,16 @@ feed from the branch net one level up. The APB clock is small and lies in one re
 Before the tree is grown, every clock gate whose registers lie on one side of the memory columns is moved to their
 centroid (run r17c). The memories are taken off the clock meanwhile. Each then gets a branch of its own, a chain of
 buffers from the nearest tree buffer on its side of the columns, sized on placement estimates so that the memory is
-clocked 0.2 ns ahead of the registers' mean arrival, because the memory reads bind while the memory inputs have more
-than 3 ns to spare (run r17c).
+clocked 0.3 ns ahead of the registers' mean arrival, because the memory reads bind while the memory inputs have more
+than 3 ns to spare (run r17c). The lead was 0.2 ns up to run r30; the ECO then brought four memories forward.
+
+Read register steps, a useful-skew step of the tree itself, come next. The tap memories take 5.5 ns from clock to
+output at the slow corner, and their reads cross the columns to the tap update at their foot, so routing takes 0.6 to
+0.9 ns from the worst of them (run r29, trial r31a). Each clock gate whose registers take a memory read with less than
+1.2 ns of slack on placement estimates is clocked later by delay buffers (``clk_step_*``) in front of its clock pin,
+by the shortfall or as far as the paths that leave its registers keep 0.5 ns, whichever is less. A gate that serves a
+port register is left alone. The tap update's read-data registers gain most: their outputs go to the APB clock, whose
+paths are timed without clock latency. The clock report lists the registers behind these steps with their offsets.
 
 After routing, the ECO can set the memory reads once more on the extracted routes. With the earlier tree, upper nets
 that crossed a tap memory column were routed round its foot (runs r18 to r20) and moved whole subtrees by 0.3 to 0.5 ns:
@@ -630,7 +640,9 @@ that crossed a tap memory column were routed round its foot (runs r18 to r20) an
 - A memory whose reads miss 0.3 ns of slack loses buffers from the end of its own chain, as far as its inputs keep 1 ns
   of setup slack and no further than 0.4 ns ahead of the lane registers' mean.
 - Where a read still misses, the clock gate of the registers that take it gets buffers in front of it, as far as the
-  paths that leave those registers keep 0.5 ns. The tap update's read registers have gates of their own.
+  paths that leave those registers keep 0.5 ns. The tap update's read registers have gates of their own. Before the
+  tree's read register steps this step carried the read-back: 11 buffers in run r29, one net of which the router took
+  round a crowded band.
 
 The ECO edits no port register's clock. The tree balances the port registers with the rest, and the ECO lists any that
 lie more than 0.5 ns from the mean of all the clock's registers.

@@ -511,8 +511,8 @@ and corner. For ``clk`` at the slow corner it also gives:
 
 - the mean latency at the registers by stage, each cell's delay with the wire that it drives: the pin wire, the root,
   trunk and branch buffers of the tree, the clock gates, and the levels below them as leaves;
-- the spread over the registers alone, without any register behind a useful-skew step of the ECO (a cell named
-  ``read_clock_*``), each of which is listed with its offset and reason;
+- the spread over the registers alone, without any register behind a useful-skew step, the tree's read register steps
+  (cells named ``clk_step_*``) or the ECO's (``read_clock_*``), each of which is listed with its offset and reason;
 - every clock net routed longer than twice the half-perimeter of its pins plus 100 um;
 - the longest routed tap memory read into each lane, followed through buffers and inverters, and any such cell in the
   60 um band under the foot of the tap memory columns.

@@ -240,6 +240,73 @@ foreach entry $memory_clocks {
   incr memory_buffers
 }
 
+# READ REGISTER STEPS
+# A useful-skew step of the tree itself. Tap memories take 5.5 ns from clock to output at the slow
+# corner, and their reads cross the columns to the tap update at their foot. Before the ECO, on the
+# extracted routes, the APB read-back into the tap update's read-data registers missed by 0.85 ns
+# (run r29), and the ECO clocked their gate 1.09 ns later by a chain of 11 buffers, one net of which
+# the router then took round a crowded band (the clock report's only detour). Those registers'
+# outputs go to the APB clock, timed without clock latency, and the data registers' to memory
+# inputs, which have nanoseconds to spare. So here each clock gate whose registers take a memory read
+# with less than tree_read_slack on placement estimates is clocked later by delay buffers in front of
+# its clock pin, one at a time, by the shortfall or as far as its registers' own outputs keep
+# tree_read_out_slack, whichever is less, to within half a delay buffer. A
+# gate that serves a port register is left alone, since the specification holds those at the mean.
+# The clock report lists the registers behind these steps (cells clk_step_*) with their offsets.
+source scripts/port_registers.tcl
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend nets [$output getNet]
+      } else {
+        lappend registers [$iterm getInst]
+      }
+    }
+  }
+  return $registers
+}
+estimate_parasitics -placement
+set memory_cells [get_cells -filter "ref_name == $tap_master || ref_name == $bin_master"]
+set port_ids [port_registers $block [list $core_clock_port $apb_clock_port]]
+set stepped_gates 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [clock_port [$inst findITerm CLK]] ne $core_clock_port} {
+    continue
+  }
+  set registers [gated_registers $inst]
+  set ports [llength [lmap register $registers {expr {[dict exists $port_ids [$register getId]] ? 1 : [continue]}}]]
+  set cells [lmap register $registers {get_cells [string map {\\ ""} [$register getName]]}]
+  set read [worst_setup -from $memory_cells -to $cells]
+  if {$ports > 0 || $read >= $tree_read_slack} {
+    continue
+  }
+  set out [worst_setup -from $cells]
+  set allowed [expr {min($tree_read_slack - $read, $out - $tree_read_out_slack)}]
+  set name [string map {\\ ""} [$inst getName]]
+  set before [arrival $name/CLK]
+  set count 0
+  while {$count < 16 && [arrival $name/CLK] - $before + $clock_pad_step / 2 <= $allowed} {
+    pad [$inst findITerm CLK] 1 clk_step_${stepped_gates}_$count
+    estimate_parasitics -placement
+    incr count
+  }
+  if {$count > 0} {
+    incr stepped_gates
+  }
+  puts [format "read step: %s, %d registers, read slack %.3f ns, out slack %.3f ns, %d delay buffers, clock %.3f -> %.3f ns" \
+    $name [llength $registers] $read $out $count $before [arrival $name/CLK]]
+}
+puts "read step: $stepped_gates clock gates clocked later"
+
 # CLOCK FANOUT
 # The tree builder can leave 16 loads on the root buffer of a gated tree (run r10), against the
 # kit's fanout limit of 8. The loads of such a net are split, by position, between new buffers

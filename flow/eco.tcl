@@ -47,13 +47,6 @@ eco_begin
 proc pin_of {iterm} {
   return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
-proc worst_setup {args} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -scenes slow {*}$args]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  return [get_property [lindex $paths 0] slack]
-}
 set total 0.0
 set count 0
 foreach cell [all_registers -clock [get_clocks $core_clock_port] -edge_triggered -cells] {

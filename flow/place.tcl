@@ -351,7 +351,11 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 # below the foot of the columns. Placed as one net, a read into a lane ran down to an inverter at
 # the foot that the tap update shared and back up 620 um (run r26). A buffer or inverter with loads
 # on both sides of the foot is copied for the strip's loads, and the band's loads get a buffer of
-# their own on the memory's net, so that the two reads part at the memory pin.
+# their own on the memory's net, beside the memory pin, so that the two reads part there. Placed
+# at the band loads' centre instead, that buffer hung at the end of a long pin net, and repair's
+# wire buffers from the pin then carried both reads down the column face (run r29: 3 of 192 outputs
+# split at the pin by the clock report), one of them a buf_1 that drove 246 fF on the worst path
+# before the ECO.
 proc foot_side {iterm} {
   lassign [$iterm getAvgXY] ok x y
   return [expr {$y >= $::ladder_bottom ? "strip" : "band"}]
@@ -428,7 +432,7 @@ foreach memory [$block getInsts] {
       continue
     }
     set pins [lmap load $band_loads {get_pins "[string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]"}]
-    lassign [centre_of $band_loads] x y
+    lassign [beside_pin $pin] x y
     insert_buffer -buffer_cell $memory_read_buffer -net [get_nets [string map {\\ ""} [$net getName]]] -load_pins $pins \
       -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] \
       -buffer_name memory_read_split_$split_reads -net_name memory_read_split_net_$split_reads

@@ -133,7 +133,14 @@ set clock_spine_fanout 4
 set clock_south_span 600
 set memory_clock_buffer sg13g2_buf_8
 set memory_clock_step 0.12
-set memory_clock_advance 0.2
+set memory_clock_advance 0.3
+# The tree's read register steps (clock tree stage): a gate whose registers take a memory read with
+# less than the first figure of slack on placement estimates is clocked later by the shortfall, as far
+# as its registers' outputs keep the second. Routing took 0.6 to 0.9 ns from the worst read, the
+# APB read-back into the tap update's read-data registers (run r29: +0.06 ns on placement estimates
+# after the tree, -0.85 ns extracted; trial r31a, stepped with a first figure of 0.8 ns: -0.12 ns).
+set tree_read_slack 1.2
+set tree_read_out_slack 0.5
 set setup_margin 0.05
 set hold_margin 0.10
 
@@ -252,6 +259,32 @@ proc open_stage {odb {tree_built 0}} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
+}
+
+# A point just outside the memory's halo, level with the pin, on the face that holds it
+proc beside_pin {iterm} {
+  set macro [[$iterm getInst] getBBox]
+  set step [expr {round(($::macro_halo + 2) * [[ord::get_db_block] getDefUnits])}]
+  lassign [$iterm getAvgXY] ok x y
+  if {abs($x - [$macro xMin]) < $step} {
+    set x [expr {[$macro xMin] - $step}]
+  } elseif {abs($x - [$macro xMax]) < $step} {
+    set x [expr {[$macro xMax] + $step}]
+  } elseif {abs($y - [$macro yMin]) < $step} {
+    set y [expr {[$macro yMin] - $step}]
+  } else {
+    set y [expr {[$macro yMax] + $step}]
+  }
+  return [list $x $y]
+}
+
+# Worst setup slack at the slow corner of the paths that the arguments select (1e9 for none)
+proc worst_setup {args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -scenes slow {*}$args]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
 }
 
 # The clock port that a clock pin hangs from, traced back through buffers and clock gates
@@ -393,6 +426,9 @@ set clock_detour_margin 100
 set tap_foot_band_height 60
 # Registers clocked apart on purpose, left out of the skew limit: {instance glob, offset in ns, reason}
 set clock_skew_exceptions {}
-# Cells of the ECO's useful-skew steps, by name, and the reason that the report gives for the
+# Cells of the useful-skew steps, the tree's and the ECO's, by name, and the reason that the report gives for the
 # registers behind them
-set clock_skew_steps {read_clock_* "clock gate of memory read registers clocked later by the ECO"}
+set clock_skew_steps {
+  clk_step_* "clock gate of memory read registers clocked later by the tree's read register step"
+  read_clock_* "clock gate of memory read registers clocked later by the ECO"
+}

@@ -116,25 +116,14 @@ proc crowded_memory_outputs {} {
 proc buffer_memory_outputs {prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set step [expr {round(($::macro_halo + 2) * $dbu)}]
   set count 0
   foreach iterm [crowded_memory_outputs] {
     set inst [$iterm getInst]
-    set macro [$inst getBBox]
     set pin "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
     set net [get_nets -of_objects [get_pins $pin]]
     set capacitance [$net capacitance [sta::cmd_scene] max]
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    lassign [$iterm getAvgXY] ok x y
-    if {abs($x - [$macro xMin]) < $step} {
-      set x [expr {[$macro xMin] - $step}]
-    } elseif {abs($x - [$macro xMax]) < $step} {
-      set x [expr {[$macro xMax] + $step}]
-    } elseif {abs($y - [$macro yMin]) < $step} {
-      set y [expr {[$macro yMin] - $step}]
-    } else {
-      set y [expr {[$macro yMax] + $step}]
-    }
+    lassign [beside_pin $iterm] x y
     insert_buffer -buffer_cell $::memory_output_buffer -net $net -load_pins $loads \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
