@@ -170,6 +170,8 @@ covers the row, and its state in run r13 unless a later run is named.
        clock pin lay within -0.21 to +0.44 ns of the lane registers' mean on the global routes of r17c, inside the
        0.5 ns window. Sign-off hold met in r17c (+0.069 ns). In r29, before the ECO, no clock net was routed longer than
        twice its pins' half-perimeter plus 100 um, and the memories stood 0.19 to 0.25 ns ahead of the lane registers.
+       In release 1.2 (run r32) no clock net is over that limit before or after the ECO, and the memories stand
+       0.29 to 0.34 ns ahead.
    * - D1
      - APB owns the shadow bank, the first beat of a packet is in the tap port register and a second beat follows at
        once, while ``UPDATE_EN`` reaches the core in that cycle. ``tap_tready`` was built from the previous cycle's

@@ -7,8 +7,8 @@ bin streams of the transform engine. Configuration, clocks, resets and scan ente
 own power grid on TopMetal1 and leaves TopMetal2 to the chip. What the block does at its ports is given in the interface
 specification (Kinver-EC interface).
 
-The figures below that come from a layout stand together in the table of run figures at the end, from run r29, the
-candidate of release 1.2 with the clock tree grown from the floorplan, beside those of run r26, the signed-off run of
+The figures below that come from a layout stand together in the table of run figures at the end, from release 1.2
+(run r32, run A, with the clock tree grown from the floorplan), beside those of run r26, the signed-off run of
 release 1.1. The items still open are listed on the project's front page under Open items.
 
 Hand-off views
@@ -61,9 +61,10 @@ views":
 * Clock to output is the latest arrival at the corner, and the fast model gives that figure for hold too.
 
 Sign-off timing of the chip should therefore read the block flat from the netlist, parasitics and SDC, or leave the
-margin that the run record gives at the block's inputs. On the views of run r29 (``make compare-models``) the netlist,
-SPEF and SDC gave the database's own worst slacks at both corners, and the models read port slacks from 0.03 ns below
-to 0.24 ns above the flat block's at the inputs, and from 0.09 ns below to 0.14 ns above at the outputs.
+margin that the run record gives at the block's inputs. On the views of run r32 (``make compare-models``) the netlist,
+SPEF and SDC gave the database's own worst slacks at both corners (within 2 ps), and the models read port slacks from
+0.04 ns below to 0.24 ns above the flat block's at the inputs, and from 0.09 ns below to 0.14 ns above at the outputs
+(r29: -0.03 to +0.24 and -0.09 to +0.14 ns).
 
 Outline and pins
 ----------------
@@ -404,8 +405,8 @@ estimates:
 Run figures
 -----------
 
-These figures come from the finished layout of run r29 (commit 5611610, the run record "r27 clock tree from the
-floorplan", and its report excerpt), with release 1.1's run r26 in brackets where it differs. Clock latency is the delay
+These figures come from the finished layout of release 1.2, run r32 (commit 748edec, the run record "r31 read register
+steps in the tree", and its report excerpt), with release 1.1's run r26 in brackets where it differs. Clock latency is the delay
 from the clock pin to the register clock pins.
 
 .. list-table::
@@ -418,57 +419,58 @@ from the clock pin to the register clock pins.
      - fast
      - source
    * - ``clk`` latency, mean over all ``clk`` registers (the port budgets' reference)
-     - 1.82 ns (3.32)
+     - 1.83 ns (3.32)
      - 1.18 ns (2.14)
      - 0.81 ns (1.46)
      - sign-off clocks
    * - ``clk`` late arrival at registers and memories, minimum, mean and maximum
-     - 1.51, 1.88, 3.22 ns (2.83, 3.37, 4.27)
+     - 1.51, 1.89, 3.80 ns (2.83, 3.37, 4.27)
      -
-     - 0.73, 0.88, 1.46 ns (1.20, 1.60, 2.04)
+     - 0.70, 0.87, 1.70 ns (1.20, 1.60, 2.04)
      - own clock report
-   * - ``clk`` spread over the registers, less the 196 behind the ECO's later read-register gates
-     - 0.30 ns
+   * - ``clk`` spread over the registers, less the 248 behind the read register steps (224 by the tree, 24 by the tree
+       and the ECO; each listed by the clock report with its offset, up to +1.96 ns)
+     - 0.27 ns
      -
-     - 0.17 ns
+     - 0.12 ns
      - own clock report
    * - ``clk`` memory clock pins from the lane registers' mean (window 0.5 ns)
-     - 0.21 to 0.35 ns ahead (0.25 to 0.44)
+     - 0.29 to 0.34 ns ahead (0.25 to 0.44)
      -
-     - 0.13 to 0.15 ns ahead (0.08 to 0.24)
+     - 0.12 to 0.16 ns ahead (0.08 to 0.24)
      - own clock report
    * - ``clk`` port registers, worst distance from the mean (limit 0.5 ns)
-     - 0.158 ns, worst over the corners (0.300)
+     - 0.177 ns, worst over the corners (0.300)
      -
      -
      - sign-off clocks
    * - ``pclk`` late arrival at registers, minimum, mean and maximum
-     - 1.17, 1.26, 1.42 ns (1.34, 1.42, 1.55)
+     - 1.18, 1.27, 1.44 ns (1.34, 1.42, 1.55)
      -
-     - 0.49, 0.53, 0.60 ns (0.57, 0.61, 0.67)
+     - 0.50, 0.54, 0.61 ns (0.57, 0.61, 0.67)
      - own clock report
    * - ``pclk`` skew over registers
-     - 0.25 ns (0.21)
+     - 0.26 ns (0.21)
      -
      - 0.11 ns (0.10)
      - own clock report
    * - clock slew at register clock pins
      -
-     - 111 ps (112)
+     - 131 ps (112)
      -
      - sign-off
    * - setup WNS, ``func``
-     - +0.381 ns (+0.214)
+     - +0.385 ns (+0.214)
      - +1.99 ns (+1.85)
-     - +2.75 ns (+2.72)
+     - +2.72 ns
      - sign-off slack
    * - hold WNS, ``func``
-     - +0.286 ns (+0.201)
-     - +0.159 ns (+0.169)
-     - +0.067 ns (+0.066)
+     - +0.322 ns (+0.201)
+     - +0.183 ns (+0.169)
+     - +0.107 ns (+0.066)
      - sign-off slack
    * - ``shift``, worst setup and hold WNS over the corners
-     - +2.26 ns, +0.067 ns (+1.91, +0.066)
+     - +2.40 ns, +0.107 ns (+1.91, +0.066)
      -
      -
      - sign-off slack
@@ -484,12 +486,12 @@ from the clock pin to the register clock pins.
      - sign-off electrical
    * - power on the bench workload
      -
-     - 45.0 mW (49.4)
+     - 45.4 mW (49.4)
      -
      - sign-off power
    * - static IR drop, worst rail, ideal supply on every strap
      -
-     - 0.051%, 0.61 mV (0.057%, 0.69 mV)
+     - 0.051%, 0.62 mV (0.057%, 0.69 mV)
      -
      - sign-off ir
    * - scan chain lengths, chains 0 to 7

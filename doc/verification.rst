@@ -559,6 +559,7 @@ Results
      - a window of 1 ps on the placed database (``make check-clock-tree-selftest``); the finished database of run r26
      - every memory clock pin and the port register mean outside the window, and "not routed"; on r26, latency 3.37 ns,
        registers spread over 1.44 ns, five detoured clock nets and 14 lane 0 reads through the foot band
-     - FAIL on ``8_final`` of run r29: one clock net of the ECO's delay chain routed 218 um for 38.9 um (pending), with
-       latency 1.88 ns, registers less the ECO's 196 later ones within 0.30 ns and no lane read through the foot band;
-       PASS on its ``7_route``, before the ECO
+     - PASS on ``8_final`` of run r32 (release 1.2, run A): latency 1.89 ns, registers less the 248 behind the read
+       register steps within 0.27 ns, no clock net over the detour limit (0 of 1,017) and no lane read through the
+       foot band; PASS on its ``7_route``, before the ECO. FAIL on ``8_final`` of run r29, one clock net of the ECO's
+       delay chain routed 218 um for 38.9 um

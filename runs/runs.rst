@@ -394,7 +394,47 @@ the run reached it.
      - 0
      - 
      - 
+   * - r31
+     - ``make signoff THREADS=8`` in a fresh clone of fab8077 (r29's flow) on a new machine: the 18 sign-off figures
+       and every project check as in r29 (clock report fails on the same net); record check fails against r26's file
+     - GDS, ``signoff`` run
+     - +0.381 (sign-off)
+     - 0 (sign-off)
+     - +0.067 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 765,980 (sign-off)
+   * - r31a
+     - trial, ``THREADS=6``, from r31's power grid: read buffer beside the memory pin, memory lead 0.3 ns, tree read
+       steps to 0.8 ns; stopped at the start of the ECO
+     - ECO
+     - -0.12 (extracted, before the ECO)
+     - -0.12
+     - -0.03
+     - 0
+     - 
+     - 
+   * - r31b
+     - trial, ``THREADS=6``, from r31a's placement: tree read steps to 1.2 ns (commit 748edec); finished DEF identical
+       to r32's
+     - finish
+     - -0.15 (extracted, before the ECO)
+     - -0.15
+     - -0.07
+     - 0
+     - 
+     - 
+   * - r32
+     - release 1.2, run A: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of 748edec (read register
+       steps, memory lead 0.3 ns, read buffer at the pin): ``SIGNOFF PASS``, 28 passed; every project check passes
+     - GDS, ``signoff`` run
+     - +0.385 (sign-off; -0.15 before the ECO)
+     - 0 (sign-off)
+     - +0.107 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 764,984 (sign-off)
 
 Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of run
-r29, drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``. ``signoff.csv`` holds the main figures
-of r26, the signed-off run, written by ``signoff run --record``.
+r32 (release 1.2, run A), drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``.
+``signoff.csv`` holds the main figures of r32 (release 1.2, run A), written by ``signoff run --record``.
