@@ -208,7 +208,17 @@ Run r33: release 1.2, run B
 ---------------------------
 
 ``make signoff THREADS=8`` in a fresh clone of commit c77843d (r32's flow with its ``runs/signoff.csv``) was started at
-14:29 UTC on 2026-12-21. It had not ended when this record was written.
+14:29 UTC on 2026-12-21, alone on the machine but for ``.ci/run`` (14:41 to 15:03, which passed: 13 passed). Every
+stage database that it wrote by 16:24 is identical (md5) to r32's: ``4_place.def``, ``5_cts.odb``, ``6_groute.odb``,
+``7_route_unrepaired.odb``, ``7_route.odb``, ``7_eco_unrepaired.odb``, ``7_eco.odb``, ``7_last.odb``, ``8_final.odb``
+and the finished ``8_final.def`` (md5 ``34417c6adb99f051133905452de6d0f5``). Its ECO log before the ECO read r32's
+figures (setup -0.15 ns, hold -0.07 ns). The layout picture drawn from its DEF is the same file as r32's.
+
+Two full runs of one commit from fresh clones at ``THREADS=8`` (r32 from 748edec, r33 from c77843d, which adds only
+``runs/signoff.csv`` and documents) therefore give an identical finished DEF, and trial r31b gave it at ``THREADS=6``.
+
+Its views, sign-off and project checks were still running when this record was written, so whether sign-off passes on
+it, and its ``record`` check against r32's ``runs/signoff.csv``, are not known here. Release 1.2 is not tagged.
 
 Not done, and weaknesses
 ------------------------
@@ -223,6 +233,6 @@ Not done, and weaknesses
   before the ECO are shared after it (117 of 192 split on the finished layout).
 - Clock slew at the register pins rose from 111 ps (r29) to 131 ps at typical, against sign-off's 150 ps; its worst
   pin was not examined.
-- The comparison of the two release runs covers their finished DEFs and sign-off figures. Their GDS, views and SPEF
-  were not compared.
+- The comparison of the two release runs covers their stage databases and finished DEF. Their GDS, views, SPEF and
+  sign-off figures were not compared, since run B had not finished.
 - r29's databases were lost with the old machine, so r31 was compared with r29 by figures, not by DEF.

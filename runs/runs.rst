@@ -434,6 +434,16 @@ the run reached it.
      - 0
      - 0 (sign-off DRC)
      - 764,984 (sign-off)
+   * - r33
+     - release 1.2, run B: ``make signoff THREADS=8`` in a fresh clone of c77843d (run A's ``runs/signoff.csv``):
+       every stage database and the finished DEF identical to r32's; sign-off still running when recorded
+     - finish (sign-off not ended)
+     - -0.15 (before the ECO)
+     - -0.15
+     - -0.07
+     - 0
+     - 
+     - 
 
 Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of run
 r32 (release 1.2, run A), drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``.
