@@ -217,8 +217,12 @@ figures (setup -0.15 ns, hold -0.07 ns). The layout picture drawn from its DEF i
 Two full runs of one commit from fresh clones at ``THREADS=8`` (r32 from 748edec, r33 from c77843d, which adds only
 ``runs/signoff.csv`` and documents) therefore give an identical finished DEF, and trial r31b gave it at ``THREADS=6``.
 
-Its views, sign-off and project checks were still running when this record was written, so whether sign-off passes on
-it, and its ``record`` check against r32's ``runs/signoff.csv``, are not known here. Release 1.2 is not tagged.
+Its sign-off ended by 17:05 UTC (excerpt ``runs/r33_signoff.txt``)::
+
+    SIGNOFF PASS kinver_ec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with its ``record`` check passing 20 of 20 items against r32's ``runs/signoff.csv``. Its project checks were still
+running when this record was written. Release 1.2 is the tag ``v1.2`` on c77843d.
 
 Not done, and weaknesses
 ------------------------
@@ -233,6 +237,6 @@ Not done, and weaknesses
   before the ECO are shared after it (117 of 192 split on the finished layout).
 - Clock slew at the register pins rose from 111 ps (r29) to 131 ps at typical, against sign-off's 150 ps; its worst
   pin was not examined.
-- The comparison of the two release runs covers their stage databases and finished DEF. Their GDS, views, SPEF and
-  sign-off figures were not compared, since run B had not finished.
+- The comparison of the two release runs covers their stage databases and finished DEF. Their GDS, views and SPEF were not
+  compared; sign-off's record check compared the figures.
 - r29's databases were lost with the old machine, so r31 was compared with r29 by figures, not by DEF.

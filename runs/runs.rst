@@ -436,8 +436,8 @@ the run reached it.
      - 764,984 (sign-off)
    * - r33
      - release 1.2, run B: ``make signoff THREADS=8`` in a fresh clone of c77843d (run A's ``runs/signoff.csv``):
-       every stage database and the finished DEF identical to r32's; sign-off still running when recorded
-     - finish (sign-off not ended)
+       every stage database and the finished DEF identical to r32's; ``SIGNOFF PASS``, 29 passed, record check 20 of 20
+     - GDS, ``signoff`` run
      - -0.15 (before the ECO)
      - -0.15
      - -0.07

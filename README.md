@@ -16,24 +16,25 @@ and APB with the clock crossings by the west edge. The stream pins run along the
 
 ## Status
 
-Release 1.1 is **signed off** (run r26, commit 4cdb934, tag `v1.1`). Release 1.2, with a clock tree grown from the
-floorplan, has passed its run A and waits for run B; it is not tagged yet. Setup before the ECO, one of release 1.2's
+Release 1.2 is **signed off** (runs r32 and r33, tag `v1.2` on commit c77843d), with a clock tree grown from the
+floorplan. Release 1.1 (run r26, tag `v1.1`) stays buildable from its tag. Setup before the ECO, one of release 1.2's
 targets, is not met (Open items).
 
-Run A of release 1.2 is r32: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 748edec, 11:23 to
-14:27 UTC on 2026-12-21, gave `SIGNOFF PASS kinver_ec: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults,
-record`, and every project check passed. Its `runs/signoff.csv` is committed in c77843d, after which only documents
-changed. Run B is r33: `make signoff THREADS=8` in a fresh clone of c77843d, started at 14:29 UTC. Every
-stage database that it had written by 16:24, up to the finished `8_final.def`, is identical (md5) to run A's. Its
-sign-off and project checks had not ended when this page was written, so its verdict and `record` check are not
-claimed, and `v1.2` is not tagged. `.ci/run` passed on c77843d with an empty HOME (13 passed).
+Run A is r32: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 748edec, 11:23 to 14:27 UTC on
+2026-12-21: `SIGNOFF PASS kinver_ec: 28 passed`, and every project check passed. Its `runs/signoff.csv` is committed in
+c77843d. Run B is r33: `make signoff THREADS=8` in a fresh clone of c77843d, started 14:29 UTC: `SIGNOFF PASS
+kinver_ec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` by 17:05 UTC, its `record` check passing
+20 of 20 against run A's figures, and every stage database up to the finished `8_final.def` identical (md5) to run
+A's. Run B's project checks were still running when this page was written and are not claimed; run A's passed on the
+identical layout. The table below is run A's; run B's sign-off figures were not compared line by line beyond the
+record check. `.ci/run` passed on c77843d with an empty HOME (13 passed).
 
-- **Closed:** release 1.1 (run r26, tag `v1.1`); release 1.0 (run r23, tag `v1.0`, not signed off). For release 1.2:
+- **Closed:** release 1.2 (runs r32 and r33, tag `v1.2`); release 1.1 (run r26, tag `v1.1`); release 1.0 (run r23, tag `v1.0`, not signed off). For release 1.2:
   the clock tree grown from the floorplan (`flow/clock_tree.tcl`), insertion delay, register skew with the useful-skew
   steps listed, memory clock pins placed by the tree, no detoured clock net, no lane read through the foot of the
   columns (all on run A), and a build that repeats: two full runs of one commit (r32, r33) from fresh clones at
   `THREADS=8` give an identical finished DEF.
-- **Open:** run B's sign-off and record check, and the tag `v1.2`; setup before the ECO (-0.15 ns against -0.10 ns);
+- **Open:** setup before the ECO (-0.15 ns against -0.10 ns);
   reads split at the memory pin for 117 of 192 outputs. Each is under Open items.
 
 The tree is described in the plan (section "Clock tree") and the run records "r27 clock tree from the floorplan" (runs
@@ -81,9 +82,6 @@ r26 is met in release 1.2, and sign-off setup at the slow corner (+0.385 ns) is 
 
 ## Open items
 
-- **Release runs.** Run B (r33, from c77843d) repeated run A's databases and finished DEF, but its sign-off had not
-  ended at this commit. Run B again, `make signoff THREADS=8` in a fresh clone of the commit that holds run A's
-  `runs/signoff.csv` (c77843d or a later commit that changes documents only), then tag `v1.2` on that commit.
 - **Setup before the ECO** (release 1.2 target -0.10 ns). On r32's routes, extracted as sign-off extracts, setup is
   -0.15 ns (r29: -0.85 ns, r26: -0.52 ns), on one path: the APB read-back of `g_tap_ram[0].u_tap_ram_a` into
   `u_tap_update.access_rdata_q[22]`. The tree's read register step clocks that register 1.29 ns later, but the hold
@@ -114,9 +112,9 @@ r26 is met in release 1.2, and sign-off setup at the slow corner (+0.385 ns) is 
 
 ## Release
 
-Release 1.1 is the annotated tag `v1.1` on commit 4cdb934 (run r26, signed off), and release 1.0 the tag `v1.0` on
-commit 631a6a1 (run r23, whose sign-off failed on one slew pin and a stale pending row with timing met). Release 1.2
-will be the tag `v1.2` on commit c77843d, the commit of run B, once run B passes and repeats run A.
+Release 1.2 is the annotated tag `v1.2` on commit c77843d, the commit that run B (r33) was cloned from: run A's flow
+(748edec) with its `runs/signoff.csv`. Release 1.1 is the tag `v1.1` on commit 4cdb934 (run r26, signed off), and
+release 1.0 the tag `v1.0` on commit 631a6a1 (run r23, not signed off).
 
 The hand-off views come from `make views` on the finished database and are not committed: GDS with the kit's memory
 layouts, an abstract LEF, Liberty models at the slow and fast corners, the netlist with and without supply pins, SPEF at
