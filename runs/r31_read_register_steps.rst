@@ -221,8 +221,8 @@ Its sign-off ended by 17:05 UTC (excerpt ``runs/r33_signoff.txt``)::
 
     SIGNOFF PASS kinver_ec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-with its ``record`` check passing 20 of 20 items against r32's ``runs/signoff.csv``. Its project checks were still
-running when this record was written. Release 1.2 is the tag ``v1.2`` on c77843d.
+with its ``record`` check passing 20 of 20 items against r32's ``runs/signoff.csv``. Every project check passed; the
+run ended at 17:14 UTC with exit status 0. Release 1.2 is the tag ``v1.2`` on c77843d.
 
 Not done, and weaknesses
 ------------------------

@@ -25,9 +25,8 @@ Run A is r32: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone o
 c77843d. Run B is r33: `make signoff THREADS=8` in a fresh clone of c77843d, started 14:29 UTC: `SIGNOFF PASS
 kinver_ec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` by 17:05 UTC, its `record` check passing
 20 of 20 against run A's figures, and every stage database up to the finished `8_final.def` identical (md5) to run
-A's. Run B's project checks were still running when this page was written and are not claimed; run A's passed on the
-identical layout. The table below is run A's; run B's sign-off figures were not compared line by line beyond the
-record check. `.ci/run` passed on c77843d with an empty HOME (13 passed).
+A's. Every project check passed on run B too (run ended 17:14 UTC, exit 0). The table below is run A's, which run B
+repeats: identical layout, and sign-off's record check passing on run B's figures. `.ci/run` passed on c77843d with an empty HOME (13 passed).
 
 - **Closed:** release 1.2 (runs r32 and r33, tag `v1.2`); release 1.1 (run r26, tag `v1.1`); release 1.0 (run r23, tag `v1.0`, not signed off). For release 1.2:
   the clock tree grown from the floorplan (`flow/clock_tree.tcl`), insertion delay, register skew with the useful-skew
