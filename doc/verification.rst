@@ -196,8 +196,10 @@ Expected values come from two places:
 The reference holds the taps in use and, once a swap may happen, the taps that should follow. It accepts the new set
 only from the first sample of a symbol, counted with ``SYMBOL_LEN`` and ``rx_tlast`` as the block counts, and it
 rejects any sample that matches neither set. This is how the runs check that the active bank is always the whole old or
-the whole new set. Received samples pause while the bench writes configuration registers, because each write is copied
-on its own and a sample could meet a mix of old and new values.
+the whole new set. Each sample is counted with the ``SYMBOL_LEN`` in force when it is taken, so a length lowered to the
+count or below it wraps the count at the next sample, and a raised one lets the count go on. Received samples pause
+while the bench writes configuration registers, because each write is copied on its own and a sample could meet a mix
+of old and new values.
 
 A sample accepted while ``presetn`` is asserted may carry the old or the default configuration. The reference keeps such
 a sample open and tries both choices for it, and the first output that tells them apart settles it.
@@ -234,7 +236,10 @@ so the history stays as a core reset leaves it.
      - ``cancel_swap``: the request goes out after the previous boundary and the stream holds before sample W − 2 until
        it is answered, so samples W − 2 to W run 12 cycles apart. ``RX_TLAST`` must match the unexpected ``rx_tlast`` in
        the file. A second sequence sends ``rx_tlast`` at count 4 of 8, then whole symbols again. A third uses
-       ``SYMBOL_LEN`` 13: whole symbols raise no ``RX_TLAST``, and a swap lands on a boundary found by the count alone
+       ``SYMBOL_LEN`` 13: whole symbols raise no ``RX_TLAST``, and a swap lands on a boundary found by the count alone.
+       Last, ``symbol_length_change`` changes ``SYMBOL_LEN`` while the samples pause (23 to 7 after count 9, 4 to 19
+       after count 3) with a swap pending, which must land on the boundary counted with the new length, and a whole
+       symbol of 7 samples after a change from 23 must raise no ``RX_TLAST``
      - R2
    * - ``test=bins``
      - the four ``bins_*`` files, with ``bin_tready`` high 100, 80, 50 and 25% of the time and stalls of 1,500 and 700
@@ -242,7 +247,11 @@ so the history stays as a core reset leaves it.
      - estimation path
    * - ``test=update``
      - the five ``update_*`` files. After the swap the new taps are read back through the ``TAP`` window. Dropped packets
-       set ``TAP_PACKET``, leave the taps and the swap count alone, and an APB tap write after them ends OKAY
+       set ``TAP_PACKET``, leave the taps and the swap count alone, and an APB tap write after them ends OKAY. Last,
+       ``drop_refresh_wait`` sends three runs of 200 packets of 4 and 5 beats, each owning the bank until it is dropped
+       at its ``tap_tlast``, and posts a ``TAP`` read, a ``SWAP`` and a ``TAP`` write into them. Each access must end
+       within 100 wait states, which allows one refresh and the usual wait states, and with the response that the
+       ownership at that moment gives
      - R7
    * - ``test=ownership``
      - a one-tap APB edit after a swap changes that tap alone. ``SWAP`` with no owner and while a swap is pending is
@@ -252,7 +261,10 @@ so the history stays as a core reset leaves it.
        1,100 beats free the bank at once. Back-to-back packets both apply, and no beat of the second is taken before the
        first one's swap and refresh. A good packet that follows a dropped one at once also applies, with and without
        rounds running, while its beats are staged during the refresh. A packet cut by clearing ``UPDATE_EN`` is never
-       applied, whether the clear comes during its beats or during its write-back
+       applied, whether the clear comes during its beats or during its write-back. Last, ``update_clear_after_last``
+       clears ``UPDATE_EN`` with a ``CTRL`` write 4 to 13 beats before a good packet's ``tap_tlast``, or with
+       ``presetn`` 0 to 8 beats before it, at ``SYMBOL_LEN`` 4. 600 cycles later ``TAP[0]`` to ``TAP[2]``, the output
+       samples and ``SWAP_COUNT`` must still show the old taps
      - R4, R7, S3, S4, S6
    * - ``test=tap_race``
      - APB takes the shadow bank with a one-tap write, and the ``CTRL`` write that sets ``UPDATE_EN`` meets a packet
@@ -265,7 +277,11 @@ so the history stays as a core reset leaves it.
        that follow it. A packet that meets the copy may also be discarded whole, and the bench tells the two outcomes
        apart by ``UPDATE_OWNS`` while the samples are paused again. An applied packet starts from the taps that APB
        installed and raises ``SWAP_COUNT`` by 2, a discarded one by 1. ``TAP_PACKET`` is never set, and the taps are
-       read back through the ``TAP`` window after every packet
+       read back through the ``TAP`` window after every packet. Last, ``held_beat_state`` releases beats at a sweep of
+       offsets around the cycle in which a ``TAP`` write or APB's swap stops the stream, and judges each outcome by the
+       beats taken at the port. A packet whose first beat was taken before ``UPDATE_EN`` is cleared sets
+       ``TAP_PACKET``, one whose first beat was taken while ``UPDATE_EN`` was 0 is discarded without an error, and a
+       residual taken before a ``STEP`` change is rounded with the old step
      - D1, R4
    * - ``test=core_reset``
      - ``rst_n`` alone in mid-traffic when carrier 0, 1, the middle or the last of a symbol has been taken, and after a
@@ -299,6 +315,11 @@ so the history stays as a core reset leaves it.
        read back from the refreshed shadow bank, then five ``GAIN`` writes are each followed by 24 samples checked
        against the reference. Each change gets 200 ``pclk`` cycles, because the copy takes longer at this ratio
      - clock crossings
+
+The four sequences named above are called at the end of their host runs, and each can also be run alone with its own
+name (``+test=update_clear_after_last``, ``+test=held_beat_state``, ``+test=drop_refresh_wait`` and
+``+test=symbol_length_change``). A sequence that finds an error ends the run at once with ``BENCH FAIL`` and the rule
+that it checks.
 
 Every run checks the start-up time after each rise of ``rst_n``: ``rx_tready`` and ``tap_tready`` must rise with the
 516th edge of ``clk``, or later if ``presetn`` was asserted in the meantime. The ``core_reset``, ``apb_reset`` and

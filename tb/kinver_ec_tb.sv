@@ -274,6 +274,11 @@ module kinver_ec_tb;
     if (rx_tvalid && rx_tready) begin
       if (accepted >= RX_MAX)
         fail("received sample record overflow");
+
+      // A SYMBOL_LEN lowered to the count or below it wraps the count at this sample.
+      if (symbol_position >= cfg_symbol_len)
+        symbol_position = 0;
+
       sample_x[accepted] = rx_tdata;
       sample_last[accepted] = rx_tlast;
       sample_first[accepted] = symbol_synced && symbol_position == 0;
@@ -293,7 +298,7 @@ module kinver_ec_tb;
         symbol_synced = 1'b1;
         symbol_position = 0;
       end else if (symbol_synced) begin
-        symbol_position = (symbol_position >= cfg_symbol_len - 1) ? 0 : symbol_position + 1;
+        symbol_position++;
       end
 
       rx_index++;
@@ -1433,6 +1438,42 @@ module kinver_ec_tb;
       set[k] = taps_now[k];
   endtask
 
+  // Ends the run once a sequence has found errors, naming the rule that it checks.
+  task automatic sequence_verdict(input int errors_before, input string name, input string rule);
+    if (error_count != errors_before)
+      fail($sformatf("%s%s (%0d errors)", test_name == name ? "" : {name, ": "}, rule, error_count - errors_before));
+  endtask
+
+  task automatic wait_swap_or_report(input int count, input int cycle_limit, input string what);
+    int start;
+    start = cycle;
+    while (swaps_seen < count && cycle - start <= cycle_limit)
+      @(posedge clk);
+    if (swaps_seen < count)
+      report_error($sformatf("%s: the outputs never showed the expected taps", what));
+  endtask
+
+  // Counts the wait states of one access from the setup phase that apb_access records.
+  task automatic apb_timed(input bit write, input logic [11:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data, output bit slave_error, output int waits);
+    apb_access(write, address, data, 4'hF, read_data, slave_error);
+    waits = int'(($realtime - apb_start_time - 40.0) / 20.0);
+  endtask
+
+  // Result of a good packet whose first beats were taken with another STEP.
+  task automatic expect_update_two_steps(input int first_beat, input int beats_early, input int step_early,
+                                         input int step_late);
+    logic [23:0] set [MAX_TAPS];
+    int beat;
+    for (int k = 0; k < MAX_TAPS; k++) begin
+      beat = cfg_delay + k;
+      set[k] = k < taps ? updated_tap(taps_now[k], beat_word[first_beat + beat][23:0],
+                                      beat < beats_early ? step_early : step_late)
+                        : 24'h0;
+    end
+    expect_swap(set);
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     logic [23:0] packet_result [MAX_TAPS];
@@ -1596,6 +1637,83 @@ module kinver_ec_tb;
     if (swaps_seen != seen + 1)
       report_error("no swap at the boundary counted from SYMBOL_LEN 13");
     apb_expect(ADDR_SWAP_COUNT, 32'h2, 32'hFFFF, "two swaps at SYMBOL_LEN 13");
+
+    test_symbol_length_change();
+  endtask
+
+  // SYMBOL_LEN CHANGED WITHIN A SYMBOL
+  // The samples pause, SYMBOL_LEN changes, and the count of the next sample must follow the new length: a length
+  // lowered below the count wraps it at once, a raised one lets it go on. A swap that waits for the boundary marks
+  // where the count wraps, and whole symbols of the new length must raise no RX_TLAST.
+  task automatic symbol_length_swap(input int symbol_len, input int count_next, input int samples);
+    logic [23:0] set [MAX_TAPS];
+    int seen;
+    int first;
+    int due;
+    apb_write(ADDR_SYMBOL_LEN, symbol_len);
+    cfg_symbol_len = symbol_len;
+    settle_config();
+    random_set(set, 300);
+    write_taps(set);
+    seen = swaps_seen;
+    expect_swap(set);
+    apb_write(ADDR_SWAP, 32'h1);
+    first = accepted;
+    due = first + symbol_len - count_next;
+    for (int i = 0; i < samples; i++)
+      rx_push(random_tap(1000), 1'b0);
+    rx_run = 1'b1;
+    rx_drain(40 * samples + 2000);
+    if (swaps_seen != seen + 1 || swap_sample != due)
+      report_error($sformatf("SYMBOL_LEN %0d with the next count %0d: new taps from sample %0d, expected from %0d",
+                             symbol_len, count_next, swaps_seen == seen + 1 ? swap_sample - first : -1,
+                             due - first));
+  endtask
+
+  task automatic test_symbol_length_change();
+    logic [23:0] set [MAX_TAPS];
+    int errors_before;
+
+    errors_before = error_count;
+    fresh_core();
+    configure(1'b1, 1'b0, 2, 'h3A0, 4, 23);
+    random_set(set, 300);
+    install_taps(set);
+
+    // lowered from 23 to 7 after count 9, so the next count is 0 and the swap falls on the sixth sample
+    for (int i = 0; i < 10; i++)
+      rx_push(random_tap(1000), 1'b0);
+    rx_drain(4000);
+    symbol_length_swap(7, 0, 16);
+
+    // raised from 7 to 23 after count 1, then lowered to 7 after count 9 with a whole symbol of 7
+    apb_write(ADDR_SYMBOL_LEN, 32'd23);
+    cfg_symbol_len = 23;
+    settle_config();
+    for (int i = 0; i < 8; i++)
+      rx_push(random_tap(1000), 1'b0);
+    rx_drain(4000);
+    repeat (20) @(posedge pclk);
+    clear_errors();
+    apb_write(ADDR_SYMBOL_LEN, 32'd7);
+    cfg_symbol_len = 7;
+    settle_config();
+    for (int i = 0; i < 7; i++)
+      rx_push(random_tap(1000), i == 6);
+    rx_drain(4000);
+    repeat (20) @(posedge pclk);
+    apb_expect(ADDR_ERROR, 32'h0, 32'h1 << ERROR_RX_TLAST, "rx_tlast on sample 7 after SYMBOL_LEN 23 to 7");
+
+    // raised from 4 to 19 after count 3, so the next count is 4 and the swap falls on the fourteenth sample
+    apb_write(ADDR_SYMBOL_LEN, 32'd4);
+    cfg_symbol_len = 4;
+    settle_config();
+    for (int i = 0; i < 4; i++)
+      rx_push(random_tap(1000), 1'b0);
+    rx_drain(4000);
+    symbol_length_swap(19, 4, 24);
+    sequence_verdict(errors_before, "symbol_length_change", {"a new SYMBOL_LEN must set the count from the next ",
+                                     "sample on"});
   endtask
 
   // ESTIMATION
@@ -1614,6 +1732,93 @@ module kinver_ec_tb;
     run_update_case("update_step11_sat");
     run_update_case("update_short");
     run_update_case("update_long");
+    test_drop_refresh_wait();
+  endtask
+
+  // ACCESSES AGAINST DROPPED PACKETS
+  // Short packets follow one another with a beat in every cycle, and each one owns the shadow bank from its first
+  // used beat until it is dropped at its tap_tlast. A TAP read, a SWAP and a TAP write are each posted into such a
+  // run of packets.
+  // An access may wait for the refresh under way, about 160 clk cycles (68 pclk cycles) at the full sample rate,
+  // and then for the 7 or 8 wait states of an idle core. The bound of 100 leaves room for the crossings. The run of
+  // 200 packets lasts about 900 cycles, so an access held until the drops stop waits about 400 pclk cycles.
+  localparam int DROP_PACKETS = 200;
+  localparam int DROP_WAIT_LIMIT = 100;
+
+  task automatic test_drop_refresh_wait();
+    logic [23:0] set [MAX_TAPS];
+    logic [31:0] data;
+    bit slave_error;
+    int errors_before;
+    int base;
+    int beats;
+    int seen;
+    int index;
+    int waits;
+    string what;
+
+    errors_before = error_count;
+    traffic_on = 1'b0;
+    rx_drain(4000);
+    fresh_core();
+    configure(1'b1, 1'b1, 2, 'h3A0, 4, 8);
+    random_set(set, 300);
+    install_taps(set);
+    traffic_amplitude = 1000;
+    traffic_on = 1'b1;
+    rx_run = 1'b1;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      case (kind)
+        0: what = "TAP read";
+        1: what = "SWAP write";
+        default: what = "TAP write";
+      endcase
+      base = beat_loaded;
+      beats = 0;
+      for (int p = 0; p < DROP_PACKETS; p++) begin
+        push_random_packet(4 + p % 2, 600);
+        beats += 4 + p % 2;
+      end
+      beat_run = 1'b1;
+      wait_cycles(100 + 60 * kind);
+
+      index = $urandom_range(taps - 1);
+      copy_taps_now(set);
+      set[index] = random_tap(500);
+      case (kind)
+        0: apb_timed(1'b0, ADDR_TAP + 12'(4 * index), 32'h0, data, slave_error, waits);
+        1: apb_timed(1'b1, ADDR_SWAP, 32'h1, data, slave_error, waits);
+        default: apb_timed(1'b1, ADDR_TAP + 12'(4 * index), tap_register(set[index]), data, slave_error, waits);
+      endcase
+      $display("drop_refresh_wait: %s after %0d of %0d beats, %0d wait states, PSLVERR %0d", what, beat_index - base,
+               beats, waits, slave_error);
+      if (waits > DROP_WAIT_LIMIT)
+        report_error($sformatf("%s among dropped packets: %0d wait states, at most %0d expected", what, waits,
+                               DROP_WAIT_LIMIT));
+      if (kind == 0 && data != (slave_error ? 32'h0 : tap_register(taps_now[index])))
+        report_error($sformatf("TAP[%0d] read among dropped packets returned 0x%08h with PSLVERR %0d", index, data,
+                               slave_error));
+      if (kind == 1 && !slave_error)
+        report_error("SWAP among dropped packets ended OKAY, with no owner");
+
+      // APB owns the bank after a good TAP write, so the stream stops until its swap
+      if (kind == 2 && !slave_error) begin
+        seen = swaps_seen;
+        expect_swap(set);
+        apb_write(ADDR_SWAP, 32'h1);
+        wait_swap_or_report(seen + 1, 4000, "APB's swap among dropped packets");
+      end
+      beat_wait(base + beats, 20 * beats);
+      wait_error_bit(ERROR_TAP_PACKET, 100, "packets of 4 and 5 beats");
+      clear_errors();
+      sequence_verdict(errors_before, "drop_refresh_wait", {"a TAP or SWAP access must wait at most for the refresh ",
+                                       "under way while short packets are dropped"});
+    end
+
+    read_taps(taps_now, "shadow after the dropped packets");
+    traffic_on = 1'b0;
+    rx_drain(4000);
   endtask
 
   // SHADOW BANK OWNERSHIP
@@ -1818,6 +2023,74 @@ module kinver_ec_tb;
 
     traffic_on = 1'b0;
     rx_drain(4000);
+    test_update_clear_after_last();
+  endtask
+
+  // UPDATE_EN CLEARED AT TAP_TLAST
+  // CTRL is written 1, or presetn asserted, a few beats before the end of a good packet, so that the clear reaches
+  // the core from some edges before its tap_tlast to some edges after it. A packet cut before tap_tlast and an update
+  // discarded after it both leave the taps and SWAP_COUNT as they were.
+  task automatic test_update_clear_after_last();
+    logic [23:0] set [MAX_TAPS];
+    logic [31:0] count;
+    logic [31:0] data;
+    int errors_before;
+    int base;
+    int beats_left;
+    string what;
+
+    errors_before = error_count;
+    traffic_on = 1'b0;
+    rx_drain(4000);
+    fresh_core();
+    configure(1'b1, 1'b1, 2, 'h3A0, 3, 4);
+    random_set(set, 300);
+    install_taps(set);
+    traffic_amplitude = 1000;
+    traffic_on = 1'b1;
+    rx_run = 1'b1;
+
+    for (int i = 0; i < 19; i++) begin
+      beats_left = i < 10 ? i + 4 : i - 10;
+      if (i < 10)
+        what = $sformatf("CTRL written 1 with %0d beats left", beats_left);
+      else
+        what = $sformatf("presetn with %0d beats left", beats_left);
+      apb_read(ADDR_SWAP_COUNT, count);
+      base = beat_loaded;
+      push_random_packet(512, 600);
+      beat_run = 1'b1;
+      beat_wait(base + 512 - beats_left, 4000);
+      if (i < 10) begin
+        apb_write(ADDR_CTRL, 32'h1);
+      end else begin
+        // The defaults hold UPDATE_EN at 0 and push the next boundary far away, so the registers are written
+        // again with UPDATE_EN still 0 before the swap count is read.
+        apb_reset_pulse_now();
+        configure(1'b1, 1'b0, 2, 'h3A0, 3, 4);
+        alt_valid = 1'b0;
+        rx_run = 1'b1;
+      end
+      beat_wait(base + 512, 4000);
+
+      wait_cycles(600);
+      for (int k = 0; k < 3; k++) begin
+        apb_read(ADDR_TAP + 12'(4 * k), data);
+        if (data != tap_register(taps_now[k]))
+          report_error($sformatf("%s: TAP[%0d] expected 0x%08h, actual 0x%08h", what, k, tap_register(taps_now[k]),
+                                 data));
+      end
+      apb_expect(ADDR_SWAP_COUNT, count, 32'hFFFF, {what, ": SWAP_COUNT"});
+      apb_write(ADDR_CTRL, 32'h3);
+      settle_config();
+      clear_errors();
+      $display("update_clear_after_last: %s", what);
+      sequence_verdict(errors_before, "update_clear_after_last", {"a good packet whose UPDATE_EN is cleared at its ",
+                                       "tap_tlast must leave the taps and SWAP_COUNT unchanged"});
+    end
+
+    traffic_on = 1'b0;
+    rx_drain(4000);
   endtask
 
   // UPDATE_EN AGAINST A PACKET THAT APB HOLDS
@@ -1958,6 +2231,192 @@ module kinver_ec_tb;
                i / 16, delay, beats_in_core, beats_at_swap, applied ? "applied" : "discarded");
     end
     $display("tap_race: %0d of 64 packets applied, %0d with errors", applied_count, failed_runs);
+
+    traffic_on = 1'b0;
+    rx_drain(4000);
+    test_held_beat_state();
+  endtask
+
+  // BEATS HELD WHILE THE STREAM STOPS
+  // A beat can be taken in the very cycle in which a TAP write or a swap stops the stream. Each pass releases the
+  // beats at a sweep of offsets around that cycle and judges the outcome by the beats seen taken at the port, since
+  // a beat counts as taken at its transfer whatever happens to it inside.
+  task automatic test_held_beat_state();
+    logic [23:0] set [MAX_TAPS];
+    logic [31:0] data;
+    logic [31:0] errors;
+    bit slave_error;
+    bit judged;
+    int errors_before;
+    int base;
+    int seen;
+    int index;
+    int beats_taken;
+    int start;
+    string rule;
+
+    errors_before = error_count;
+    rule = "the packet state, UPDATE_EN and STEP of a tap beat must be those of its transfer";
+
+    // first beat taken as APB takes the bank, then UPDATE_EN cleared
+    traffic_on = 1'b0;
+    rx_drain(4000);
+    fresh_core();
+    configure(1'b1, 1'b1, 17, 'h3A0, 4, 32);
+    random_set(set, 300);
+    install_taps(set);
+    traffic_amplitude = 1000;
+    traffic_on = 1'b1;
+    rx_run = 1'b1;
+    for (int delay = 0; delay <= 10; delay++) begin
+      clear_errors();
+      index = $urandom_range(taps - 1);
+      copy_taps_now(set);
+      set[index] = random_tap(500);
+      base = beat_loaded;
+      push_random_packet(512, 600);
+      beat_stop_at = base;
+      beat_run = 1'b1;
+      fork
+        apb_access(1'b1, ADDR_TAP + 12'(4 * index), tap_register(set[index]), 4'hF, data, slave_error);
+        begin
+          @(posedge apb_psel);
+          wait_cycles(delay);
+          beat_stop_at = BEAT_MAX;
+        end
+      join
+      wait_cycles(100);
+      beats_taken = beat_index - base;
+      seen = swaps_seen;
+      if (slave_error) begin
+        expect_update_of_packet(base);
+        beat_wait(base + 512, 4000);
+        wait_swap_or_report(seen + 1, 4000, "update that won the bank from a TAP write");
+      end else begin
+        apb_write(ADDR_CTRL, 32'h1);
+        settle_config();
+        beat_wait(base + 512, 4000);
+        repeat (12) @(posedge pclk);
+        apb_read(ADDR_ERROR, errors);
+        if (errors[ERROR_TAP_PACKET] != (beats_taken > 0))
+          report_error($sformatf("%0d beats taken before APB took the bank: TAP_PACKET %0d, expected %0d", beats_taken,
+                                 errors[ERROR_TAP_PACKET], beats_taken > 0));
+        expect_swap(set);
+        apb_write(ADDR_SWAP, 32'h1);
+        wait_swap_or_report(seen + 1, 4000, "APB's swap after a cut packet");
+        apb_write(ADDR_CTRL, 32'h3);
+        settle_config();
+      end
+      $display("held_beat_state cut: beats %0d cycles after the TAP write, %0d taken, TAP write PSLVERR %0d", delay,
+               beats_taken, slave_error);
+      sequence_verdict(errors_before, "held_beat_state", rule);
+    end
+
+    // tap 0 taken as APB takes the bank, then STEP changed
+    traffic_on = 1'b0;
+    rx_drain(4000);
+    fresh_core();
+    configure(1'b1, 1'b1, 2, 'h3A0, 7, 4);
+    random_set(set, 300);
+    install_taps(set);
+    traffic_on = 1'b1;
+    rx_run = 1'b1;
+    for (int delay = 4; delay <= 14; delay++) begin
+      index = $urandom_range(taps - 1);
+      copy_taps_now(set);
+      set[index] = random_tap(500);
+      base = beat_loaded;
+      push_random_packet(512, 600);
+      beat_stop_at = base + 2;
+      beat_run = 1'b1;
+      beat_wait(base + 2, 4000);
+      fork
+        apb_access(1'b1, ADDR_TAP + 12'(4 * index), tap_register(set[index]), 4'hF, data, slave_error);
+        begin
+          @(posedge apb_psel);
+          wait_cycles(delay);
+          beat_stop_at = BEAT_MAX;
+        end
+      join
+      wait_cycles(100);
+      beats_taken = beat_index - base;
+      seen = swaps_seen;
+      if (slave_error) begin
+        expect_update_of_packet(base);
+        beat_wait(base + 512, 4000);
+        wait_swap_or_report(seen + 1, 4000, "update that won the bank from a TAP write");
+      end else begin
+        apb_write(ADDR_STEP, 32'd1);
+        cfg_step = 1;
+        settle_config();
+        expect_swap(set);
+        apb_write(ADDR_SWAP, 32'h1);
+        wait_swap_or_report(seen + 1, 4000, "APB's swap");
+        expect_update_two_steps(base, beats_taken, 7, 1);
+        beat_wait(base + 512, 4000);
+        wait_swap_or_report(seen + 2, 4000, $sformatf("update with %0d beats taken at STEP 7", beats_taken));
+        apb_write(ADDR_STEP, 32'd7);
+        cfg_step = 7;
+        settle_config();
+      end
+      read_taps(taps_now, $sformatf("TAP write %0d cycles before tap 0, %0d beats taken at STEP 7", delay,
+                                    beats_taken));
+      $display("held_beat_state step: beats %0d cycles after the TAP write, %0d taken, TAP write PSLVERR %0d", delay,
+               beats_taken, slave_error);
+      sequence_verdict(errors_before, "held_beat_state", rule);
+    end
+
+    // first beat taken at APB's swap with UPDATE_EN 0, which is set during the refresh
+    traffic_on = 1'b0;
+    rx_drain(4000);
+    fresh_core();
+    configure(1'b1, 1'b0, 2, 'h3A0, 4, 6);
+    random_set(set, 300);
+    install_taps(set);
+    traffic_on = 1'b1;
+    rx_run = 1'b1;
+    for (int delay = 8; delay <= 13; delay++) begin
+      clear_errors();
+      index = $urandom_range(taps - 1);
+      copy_taps_now(set);
+      set[index] = random_tap(500);
+      base = beat_loaded;
+      push_random_packet(5, 600);
+      beat_stop_at = base;
+      beat_run = 1'b1;
+      rx_pause();
+      apb_write(ADDR_TAP + 12'(4 * index), tap_register(set[index]));
+      seen = swaps_seen;
+      expect_swap(set);
+      apb_write(ADDR_SWAP, 32'h1);
+      rx_run = 1'b1;
+
+      // the swap falls on the sample with count 4
+      start = accepted;
+      while (accepted == start || symbol_position != 4)
+        @(posedge clk);
+      wait_cycles(delay);
+      beat_stop_at = BEAT_MAX;
+      wait_swap_or_report(seen + 1, 2000, "APB's swap");
+
+      // UPDATE_EN set while the refresh holds the stream, which no beat can pass meanwhile
+      beats_taken = beat_index - base;
+      judged = !tap_tready;
+      apb_write(ADDR_CTRL, 32'h3);
+      repeat (4) @(posedge pclk);
+      judged &= !tap_tready && beat_index - base == beats_taken;
+      beat_wait(base + 5, 4000);
+      repeat (12) @(posedge pclk);
+      apb_read(ADDR_ERROR, errors);
+      if (judged && errors[ERROR_TAP_PACKET] != (beats_taken == 0))
+        report_error($sformatf("%0d beats taken at APB's swap before UPDATE_EN was set: TAP_PACKET %0d, expected %0d",
+                               beats_taken, errors[ERROR_TAP_PACKET], beats_taken == 0));
+      apb_write(ADDR_CTRL, 32'h1);
+      settle_config();
+      $display("held_beat_state swap: beats %0d cycles after count 3, %0d taken before UPDATE_EN, judged %0d", delay,
+               beats_taken, judged);
+      sequence_verdict(errors_before, "held_beat_state", rule);
+    end
 
     traffic_on = 1'b0;
     rx_drain(4000);
@@ -2169,6 +2628,10 @@ module kinver_ec_tb;
   task automatic apb_reset_pulse();
     @(negedge pclk);
     #3.0;
+    apb_reset_pulse_now();
+  endtask
+
+  task automatic apb_reset_pulse_now();
     presetn = 1'b0;
     alt_enable = cfg_enable;
     alt_delay = cfg_delay;
@@ -2582,6 +3045,10 @@ module kinver_ec_tb;
       "stalls":     test_stalls();
       "registers":  test_registers();
       "slow_core":  test_slow_core();
+      "update_clear_after_last": test_update_clear_after_last();
+      "held_beat_state":         test_held_beat_state();
+      "drop_refresh_wait":       test_drop_refresh_wait();
+      "symbol_length_change":    test_symbol_length_change();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
