@@ -81,16 +81,21 @@ module kec_mac_ctrl #(
   assign queue_push        = tail_q[5];
 
   // SYMBOL COUNT
-  logic [15:0] sample_count_q;
+  // Each sample's count is decided at that sample from the count before it, so a new
+  // SYMBOL_LEN applies from the next sample on
+  logic [15:0] previous_count_q;
+  logic        restart_q;            // rx_tlast or reset, next count is 0
   logic        synchronized_q;
   logic        error_rx_tlast_q;
   logic        active_bank_q;
   logic [15:0] count_last;
   logic [15:0] count_swap;
+  logic [15:0] sample_count;
 
-  assign count_last = cfg_symbol_len - 16'd1;
-  assign count_swap = cfg_symbol_len - 16'd2;
-  assign swap_now   = sample_accept & synchronized_q & swap_pending & (sample_count_q == count_swap);
+  assign count_last   = cfg_symbol_len - 16'd1;
+  assign count_swap   = cfg_symbol_len - 16'd2;
+  assign sample_count = (restart_q || previous_count_q >= count_last) ? 16'd0 : previous_count_q + 16'd1;
+  assign swap_now     = sample_accept & synchronized_q & swap_pending & (sample_count == count_swap);
 
   logic count_clk;
 
@@ -105,15 +110,13 @@ module kec_mac_ctrl #(
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_count_q <= '0;
-      synchronized_q <= 1'b0;
-    end else if (sample_last) begin
-      sample_count_q <= '0;
-      synchronized_q <= 1'b1;
-    end else if (sample_count_q >= count_last) begin
-      sample_count_q <= '0;
+      previous_count_q <= '0;
+      restart_q        <= 1'b1;
+      synchronized_q   <= 1'b0;
     end else begin
-      sample_count_q <= sample_count_q + 16'd1;
+      previous_count_q <= sample_count;
+      restart_q        <= sample_last;
+      synchronized_q   <= synchronized_q | sample_last;
     end
   end
 
@@ -122,7 +125,7 @@ module kec_mac_ctrl #(
       error_rx_tlast_q <= 1'b0;
       active_bank_q    <= 1'b0;
     end else begin
-      error_rx_tlast_q <= sample_accept & sample_last & synchronized_q & (sample_count_q != count_last);
+      error_rx_tlast_q <= sample_accept & sample_last & synchronized_q & (sample_count != count_last);
       if (swap_now) begin
         active_bank_q <= ~active_bank_q;
       end

@@ -196,11 +196,15 @@ module kec_tap_update #(
 
   // TAP PORT REGISTER
   logic        tap_tready_q;
+  // One copy of the step size per residual part keeps each shifter's select within the fanout limit
+  (* keep *) logic [3:0] step_real_q;
+  (* keep *) logic [3:0] step_imag_q;
   logic        tap_valid_q;
   logic        tap_clk;
   logic        accept;
   logic [23:0] tap_data_q;
   logic        tap_last_q;
+  logic        tap_enable_q;         // UPDATE_EN at the beat's transfer
   logic [9:0]  accept_index_q;
 
   assign accept = tap_tvalid & tap_tready_q;
@@ -212,9 +216,14 @@ module kec_tap_update #(
     .gated_clk (tap_clk)
   );
 
+  // A beat can wait here while APB owns the bank or a refresh runs, so it keeps the
+  // update enable and the step size of its transfer
   always_ff @(posedge tap_clk) begin
-    tap_data_q <= tap_tdata;
-    tap_last_q <= tap_tlast;
+    tap_data_q   <= tap_tdata;
+    tap_last_q   <= tap_tlast;
+    tap_enable_q <= cfg_update_enable;
+    step_real_q  <= cfg_step;
+    step_imag_q  <= cfg_step;
   end
 
   // CONTROL STATE
@@ -309,21 +318,6 @@ module kec_tap_update #(
   logic        track_match;
   logic [FIELDS*24-1:0] active_q;
 
-  // STEP COPIES
-  // One copy of the step size per residual part keeps each shifter's select within the fanout limit
-  (* keep *) logic [3:0] step_real_q;
-  (* keep *) logic [3:0] step_imag_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step_real_q <= 4'd4;
-      step_imag_q <= 4'd4;
-    end else begin
-      step_real_q <= cfg_step;
-      step_imag_q <= cfg_step;
-    end
-  end
-
   assign staged_residual = {round_residual(tap_data_q[23:12], step_imag_q), round_residual(tap_data_q[11:0], step_real_q)};
   assign stage_word      = (packet_index_q == first_used_q) ? 4'd11 : tap_word_q;
   assign stage_lane      = (packet_index_q == first_used_q) ? 3'd0  : tap_lane_q;
@@ -380,7 +374,7 @@ module kec_tap_update #(
     bad_length = (packet_index_q == 10'd512) || (tap_last_q && packet_index_q != 10'd511);
 
     if (consume) begin
-      if (discard_q || !cfg_update_enable) begin
+      if (discard_q || !tap_enable_q || !cfg_update_enable) begin
         // A packet that starts with the update disabled is dropped without an error
         discard_d      = !tap_last_q;
         packet_index_d = '0;
@@ -388,9 +382,13 @@ module kec_tap_update #(
         error_tap_packet_d = 1'b1;
         discard_d          = !tap_last_q;
         packet_index_d     = '0;
+        // Staging leaves words 0 to 11 alone, so a refresh that is already requested or
+        // running serves this drop too, and repeated drops cannot hold off an APB access
         if (update_owns_q) begin
-          update_owns_d     = 1'b0;
-          refresh_request_d = 1'b1;
+          update_owns_d = 1'b0;
+          if (engine_mode_q != MODE_REFRESH) begin
+            refresh_request_d = 1'b1;
+          end
         end
       end else begin
         if (used) begin
@@ -417,7 +415,7 @@ module kec_tap_update #(
 
     // Update enable cleared
     if (!cfg_update_enable) begin
-      if (packet_index_q != 10'd0 && !discard_q) begin
+      if (!discard_q && (packet_index_q != 10'd0 || (tap_valid_q && tap_enable_q))) begin
         error_tap_packet_d = 1'b1;
         packet_index_d     = '0;
         discard_d          = !(consume && tap_last_q);
@@ -516,7 +514,7 @@ module kec_tap_update #(
         endcase
         // Words already written back hold new taps, so a cancelled write-back
         // restarts at word 0 as a refresh
-        if (!cfg_update_enable && update_owns_q && engine_mode_q == MODE_WRITEBACK) begin
+        if (engine_mode_q == MODE_WRITEBACK && (!cfg_update_enable || !update_owns_q)) begin
           engine_mode_d     = MODE_REFRESH;
           engine_step_d     = STEP_ACTIVE_ISSUE;
           engine_word_d     = '0;
@@ -530,7 +528,7 @@ module kec_tap_update #(
           engine_step_d     = STEP_ACTIVE_ISSUE;
           engine_word_d     = '0;
           refresh_request_d = 1'b0;
-        end else if (writeback_request_q) begin
+        end else if (writeback_request_q && cfg_update_enable) begin
           engine_mode_d       = MODE_WRITEBACK;
           engine_step_d       = STEP_ACTIVE_ISSUE;
           engine_word_d       = '0;
