@@ -68,13 +68,13 @@ $(BUILD)/7_route.odb: $(BUILD)/6_groute.odb flow/route.tcl $(SETTINGS)
 $(BUILD)/7_eco_unrepaired.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl scripts/parasitics.tcl scripts/port_registers.tcl scripts/eco_edit.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/7_eco.log flow/eco.tcl
 
-$(BUILD)/7_eco.odb: $(BUILD)/7_eco_unrepaired.odb flow/eco_antennas.tcl flow/extract.tcl scripts/parasitics.tcl $(SETTINGS)
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco_unrepaired.odb flow/eco_antennas.tcl scripts/eco_edit.tcl flow/extract.tcl scripts/parasitics.tcl $(SETTINGS)
 	ECO_STAGE=7_eco $(OPENROAD) -log $(REPORTS)/7_eco_antennas.log flow/eco_antennas.tcl
 
 $(BUILD)/7_last_unrepaired.odb: $(BUILD)/7_eco.odb flow/eco_last.tcl scripts/eco_edit.tcl flow/extract.tcl scripts/parasitics.tcl $(SETTINGS)
 	$(OPENROAD) -log $(REPORTS)/7_last.log flow/eco_last.tcl
 
-$(BUILD)/7_last.odb: $(BUILD)/7_last_unrepaired.odb flow/eco_antennas.tcl flow/extract.tcl scripts/parasitics.tcl $(SETTINGS)
+$(BUILD)/7_last.odb: $(BUILD)/7_last_unrepaired.odb flow/eco_antennas.tcl scripts/eco_edit.tcl flow/extract.tcl scripts/parasitics.tcl $(SETTINGS)
 	ECO_STAGE=7_last $(OPENROAD) -log $(REPORTS)/7_last_antennas.log flow/eco_antennas.tcl
 
 $(BUILD)/8_final.odb: $(BUILD)/7_last.odb flow/finish.tcl $(SETTINGS)

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source scripts/parasitics.tcl
+source scripts/eco_edit.tcl
 
 # The stage is the ECO (7_eco) or its last setup round (7_last), from the database that the
 # round wrote before its antennas were repaired.
@@ -26,6 +27,50 @@ for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
   detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
   set violations [check_antennas -report_file $report_dir/${stage}_antennas.txt]
   puts "antenna round $round: $violations nets left"
+}
+
+# PIN DIODES
+# repair_antennas legalizes its diode from a spot of its own, and in a crowded strip the diode can
+# land far from the gate that it should protect, where the router joins it to the part of the net
+# that the driver already protects. In run r34 five diodes stood 90 um from a scan input whose
+# Metal4 ratio stayed at 206 against 200. Each pin still in violation after the rounds gets a diode
+# placed from the pin itself, with every other cell held in place.
+proc violating_pins {report_file} {
+  set pins {}
+  set stream [open $report_file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set current $pin
+    } elseif {[string match *(VIOLATED)* $line] && $current ni $pins} {
+      lappend pins $current
+    }
+  }
+  close $stream
+  return $pins
+}
+
+if {$violations > 0} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set pins [violating_pins $report_dir/${stage}_antennas.txt]
+  eco_begin
+  set index 0
+  foreach pin $pins {
+    set cut [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$cut - 1}]]] findITerm [string range $pin [expr {$cut + 1}] end]]
+    lassign [$iterm getAvgXY] ok x y
+    set diode [odb::dbInst_create $block $diode_master ${stage}_pin_diode_$index]
+    $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr index
+  }
+  eco_end ${stage}_pin_diodes
+  set violations [check_antennas -report_file $report_dir/${stage}_antennas.txt]
+  puts "pin diodes: $index placed, $violations nets left"
 }
 
 write_stage $stage
