@@ -5,9 +5,10 @@ Kinver-EC is seen from outside through five AXI4-Stream interfaces on the core c
 clock ``pclk``, two resets and the scan ports. Every port is registered inside the block, so no path runs from an input
 port to an output port. The block is built with ``LANES`` = 4 MAC lanes, so it has ``TAPS`` = 12 × ``LANES`` = 48 FIR
 taps. The values that the block computes (output samples, updated taps and bins) are defined bit for bit in the
-specification (Kinver-EC specification, section "Number formats and rounding"). Data crosses between ``clk`` and
-``pclk`` only under request and acknowledge handshakes, so the behaviour does not depend on the ratio of the two
-frequencies. Times given below in cycles of the other clock hold at the nominal frequencies.
+specification (Kinver-EC specification, section "Number formats and rounding"). ``pclk`` may run at up to four times
+the frequency of ``clk``, and it may stop between APB transfers while the streams keep running. Times given below in
+cycles of the other clock hold at the nominal frequencies. A change given at a clock edge is seen by transfers after
+that edge, and a transfer at that edge still sees the old value.
 
 Ports
 -----
@@ -145,7 +146,8 @@ with ``tx_tlast`` equal to the ``rx_tlast`` of that sample.
 The latency is 3 cycles and constant. A sample taken at edge t is on ``tx_tdata`` with ``tx_tvalid`` high from edge
 t + 3 when the output buffer is empty. The buffer holds two samples. ``rx_tready`` stays low while the buffer could not
 take the result of another sample, so with ``tx_tready`` held low two samples are accepted and ``rx_tready`` then stays
-low until one of them is taken. Back-pressure on ``tx``
+low until one of them is taken. ``rx_tready`` rises with the edge that takes one of them, and the second sample is on
+``tx_tdata`` in the next cycle. Back-pressure on ``tx``
 changes no computed value, because the history takes each output sample from the pipeline and not from the port.
 
 ``GAIN``, ``ENABLE`` and ``LOOP_DELAY`` are captured with each sample at its transfer. ``GAIN`` and ``ENABLE`` apply to
@@ -159,11 +161,13 @@ Symbol count and bank swap
 The core counts accepted samples within the OFDM symbol against ``SYMBOL_LEN``. The count is 0 for the first sample of
 a symbol and wraps after ``SYMBOL_LEN`` − 1, or at the next sample when ``SYMBOL_LEN`` is lowered to the count or below
 it. A sample with ``rx_tlast`` high sets the next count to 0, and if its own count is not ``SYMBOL_LEN`` − 1 the error
-bit ``RX_TLAST`` is set.
+bit ``RX_TLAST`` is set. A sample's count and its ``RX_TLAST`` and swap checks use ``SYMBOL_LEN`` as held one edge
+after its transfer, while its ``GAIN``, ``ENABLE`` and ``LOOP_DELAY`` are those held at the transfer. A copy that lands
+at the edge of the transfer therefore reaches the sample's count but not its ``GAIN``.
 
-After a core reset the count is unsynchronized until the first sample with ``rx_tlast``. Until then no swap is carried
-out and no ``RX_TLAST`` error is raised, so a swap that is pending before that sample takes effect at the first symbol
-boundary after it.
+After a core reset the count is unsynchronized until the first sample with ``rx_tlast``, and that sample raises no
+``RX_TLAST``. Until then no swap is carried out and no ``RX_TLAST`` error is raised, so a swap that is pending before
+that sample takes effect at the first symbol boundary after it.
 
 A pending swap is carried out at the sample whose count is ``SYMBOL_LEN`` − 2. The estimate of the sample two later,
 which is count 0 of the next symbol, is the first to use the new bank. The swap follows the count only, so an
@@ -174,28 +178,38 @@ Tap stream
 
 A packet is the run of beats up to and including the one with ``tap_tlast``. Beats are numbered from 0, and a good
 packet has exactly 512 beats. Beat ``LOOP_DELAY`` + k (k = 0 to ``TAPS`` − 1) carries the residual of tap k, and the
-other beats are accepted and not used. Each residual is rounded with the ``STEP`` in force when its beat is taken. After
-a good packet the update writes the new taps into the shadow bank, and they take effect with the next swap, which the
-update requests itself.
+other beats are accepted and not used. A beat's ``UPDATE_EN`` and ``STEP`` are those held at the edge of its transfer,
+even when the beat then waits in the port register, and each residual is rounded with that ``STEP``. After a good
+packet the update writes the new taps into the shadow bank, and they take effect with the next swap, which the update
+requests itself.
 
 A packet of any other length is dropped whole and sets the error bit ``TAP_PACKET``. A short packet is dropped at its
 ``tap_tlast``. A packet that reaches beat 512 without ``tap_tlast`` is dropped at that beat, and its remaining beats are
 accepted and discarded through ``tap_tlast``. A packet whose first beat is taken while ``UPDATE_EN`` is 0 is accepted
-and discarded whole without an error, even if ``UPDATE_EN`` is set during it.
+and discarded whole without an error, whatever its length and whatever ``UPDATE_EN`` does later. A packet whose first
+beat is taken while ``UPDATE_EN`` is 1 and that is cut by clearing ``UPDATE_EN`` (or by ``presetn``) before its
+``tap_tlast`` is dropped with ``TAP_PACKET``, also while that first beat still waits in the port register.
 
 ``tap_tready`` is high while the core is ready, except in these cases:
 
-* From a good packet's ``tap_tlast`` until its swap has been carried out and the new shadow bank refreshed. The
-  write-back and the refresh each take about 160 cycles at the full sample rate, and the swap waits for the next
-  boundary, so ``tap_tready`` can stay low for a symbol period and about 320 cycles.
-* While APB owns the shadow bank, ``UPDATE_EN`` is 1 and the current packet is not being dropped. The stream then stops
-  at its next beat until APB's swap has been carried out and the bank refreshed, and the packet goes on from there.
+* From a good packet's ``tap_tlast`` until its swap has been carried out and the new shadow bank refreshed, or until
+  the update is discarded. The write-back and the refresh each take about 160 ``clk`` cycles at the full sample rate,
+  and the swap waits for the next boundary, so ``tap_tready`` can stay low for a symbol period and about 320 cycles.
+* During the refresh after every swap.
+* While APB owns the shadow bank, ``UPDATE_EN`` is 1 and the current packet is not being dropped or discarded.
+  ``tap_tready`` falls at the edge at which APB takes the bank, so the beat taken at that edge is the last before the
+  stream stops. The stream stays stopped until APB's swap has been carried out and the bank refreshed, and the packet
+  goes on from there.
+
+A beat taken at the edge at which ``tap_tready`` falls for a refresh or for APB waits in the port register until the
+stream goes on.
 
 Carriers
 ~~~~~~~~
 
 One carrier is accepted at most once every 12 cycles. ``car_tready`` is high in one cycle of every 12 on a frame that
-runs freely from the core reset. A symbol is the run of carriers up to and including the one with ``car_tlast``.
+runs freely from the core reset. It is first high in the first such cycle once the core is ready, which can be at the
+edge at which ``rx_tready`` rises. A symbol is the run of carriers up to and including the one with ``car_tlast``.
 Carrier k of a symbol (k counts every carrier from 0) goes to bin k >> ``BIN_SHIFT``. Carriers with ``car_tuser`` other
 than 0, with Y = 0, or whose bin is 512 or more add nothing but are counted. ``MOD``, ``BIN_SHIFT`` and ``QAM_UNIT`` are
 captured with each carrier at its transfer.
@@ -212,7 +226,9 @@ Bins
 Each completed symbol gives one bin packet of 512 beats, bin 0 first, with ``bin_tlast`` on bin 511. When no earlier
 packet is still being read out, ``bin_tvalid`` rises 42 cycles after the transfer of ``car_tlast``. Each bin is cleared
 in the cycle after it is read, so with ``bin_tready`` high a beat is offered every other cycle and a packet takes 1,024
-cycles. A bin that no data carrier reached is 0.
+cycles. After any beat that waited, the next can follow in the next cycle. A bin memory is free again once its bin 511
+is on ``bin_tdata``, taken or not. A packet that waited starts with bin 0 in the cycle after bin 511 of the packet
+before it is taken. A bin that no data carrier reached is 0.
 
 APB
 ---
@@ -222,10 +238,13 @@ high, which is the setup phase, so a register write takes effect and a register 
 setup phase. Registers in the ``pclk`` domain answer with no wait state. ``TAP`` accesses and a ``SWAP`` write of 1 go
 to the core and hold ``apb_pready`` low until it answers, typically 7 or 8 wait states when the core is idle. They wait
 longer while the tap memories are cleared or the shadow bank is refreshed, and until ``CORE_READY`` after a core reset.
+An access waits for at most one refresh and then for its usual wait states. At the full sample rate and the nominal
+clocks a refresh adds up to about 68 wait states, the refresh time of Tap stream counted in ``pclk`` cycles.
 ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is 0 while ``presetn`` is asserted.
 
 A read that ends with ``apb_pslverr`` returns 0, and so does every write. Bits outside a register's fields are ignored
-on write and read as 0, and a range check applies to the field alone.
+on write and read as 0, and a range check applies to the field alone. Every PSLVERR row of the Responses table is
+answered with no wait state.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -360,8 +379,9 @@ The status bits mean the following.
 The error bits are set by these events.
 
 * ``RX_TLAST``: a sample with ``rx_tlast`` at a count other than ``SYMBOL_LEN`` − 1, once the count is synchronized.
-* ``TAP_PACKET``: a packet dropped for its length, or a packet cut by clearing ``UPDATE_EN`` between its first beat and
-  its ``tap_tlast``.
+* ``TAP_PACKET``: a packet dropped for its length, or a packet whose first beat was taken while ``UPDATE_EN`` was 1 and
+  that is cut by clearing ``UPDATE_EN`` (or by ``presetn``) before its ``tap_tlast``, also while that first beat still
+  waits in the port register.
 * ``SWAP_REFUSED``: a ``SWAP`` write of 1 that the core refused because APB did not own the shadow bank or a swap was
   already pending. A ``SWAP`` that a core reset ends with ``apb_pslverr`` does not set it.
 
@@ -374,10 +394,10 @@ Configuration copy
 
 The configuration registers form one image. Each write to one of them completes at once and starts a copy of the whole
 image into the core, by a request and acknowledge handshake. The copy reaches the core within 3 ``pclk`` cycles of the
-end of the write when no copy is in flight. A write that arrives while a copy is in flight is carried by a further copy
-once that one has been acknowledged, within 11 ``pclk`` cycles of the end of the write. The core never holds a value
-that no register held, since the image is loaded into holding registers before the request rises and stays there until
-the core has acknowledged it.
+end of the write when no other configuration write ended in the previous 20 ``pclk`` cycles. A write that arrives
+while a copy is in flight is carried by a further copy once that one has been acknowledged, within 11 ``pclk`` cycles
+of the end of the write. The core never holds a value that no register held, since the image is loaded into holding
+registers before the request rises and stays there until the core has acknowledged it.
 
 The core changes its whole image on one ``clk`` edge and uses it as follows.
 
@@ -395,7 +415,8 @@ both banks are 0 and A is active. APB reads and writes reach the shadow bank onl
 owner is released without a swap, the shadow bank is refreshed word by word with a copy of the active bank, so that an
 APB edit of one tap starts from the taps in use. The shadow bank has one owner at a time, decided in the core:
 
-* The update owns it from the first used beat of a packet until its swap, or until the packet is dropped or cut.
+* The update owns it from the first used beat of a packet until its swap, or until the packet is dropped or cut or the
+  update is discarded.
 * APB owns it from its first ``TAP`` write until its swap is carried out. APB has no other way to give the bank back,
   except an APB or core reset.
 
@@ -425,7 +446,7 @@ Shadow bank
      - the order is free. If the beat reaches the shadow bank first, or in the same cycle, the update owns it and the
        write ends with ``apb_pslverr``. If the write is first, APB owns the bank and the packet waits as below. Both
        updates land whole
-   * - any beat of a packet that is not being dropped, while APB owns the bank and ``UPDATE_EN`` is 1
+   * - any beat of a packet that is not being dropped or discarded, while APB owns the bank and ``UPDATE_EN`` is 1
      - ``tap_tready`` stays low until APB's swap has been carried out and the bank refreshed. The packet then goes on,
        and its update starts from the taps that APB installed
    * - ``SWAP`` write of 1 while APB owns the bank and no swap is pending
@@ -441,19 +462,20 @@ Shadow bank
      - waits for the refresh after the swap, then as above. A ``SWAP`` is then refused, because the swap ended APB's
        ownership
    * - ``TAP`` or ``SWAP`` access while the tap memories are cleared or the shadow bank is refreshed
-     - waits with ``apb_pready`` low, then as above
-   * - clearing ``UPDATE_EN`` while the update owns the bank, before the packet's ``tap_tlast``
-     - the packet is dropped and ``TAP_PACKET`` is set. Its remaining beats are accepted and discarded through
-       ``tap_tlast``, even if ``UPDATE_EN`` is set again or APB takes the bank meanwhile. The bank is released and
-       refreshed
+     - waits with ``apb_pready`` low, for at most one refresh, then as above
+   * - clearing ``UPDATE_EN`` between a packet's first beat and its ``tap_tlast``
+     - the packet is dropped and ``TAP_PACKET`` is set, also while its first beat waits in the port register. Its
+       remaining beats are accepted and discarded through ``tap_tlast``, even if ``UPDATE_EN`` is set again or APB
+       takes the bank meanwhile. A bank that the update owned is released and refreshed
    * - clearing ``UPDATE_EN`` after the packet's ``tap_tlast``, during its write-back or while its swap is pending
      - the update is discarded without an error, and the bank is released and refreshed
    * - clearing ``UPDATE_EN`` and the update's swap at the boundary
      - the order is free. A clear that reaches the core after the swap or in its cycle leaves the swap done.
        ``SWAP_COUNT`` tells which
    * - a packet dropped for its length while the update owns the bank
-     - ``TAP_PACKET``, the bank is released at the beat that ends the packet and refreshed. A packet that follows at
-       once is accepted while the refresh runs
+     - ``TAP_PACKET``, the bank is released at the beat that ends the packet and refreshed, by the refresh under way
+       if there is one. A packet that follows at once is accepted while the refresh runs. A packet dropped for its
+       length whose only used beat is its last never owns the bank and starts no refresh
 
 Configuration, status and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,9 +487,11 @@ Configuration, status and errors
    * - requests
      - outcome
    * - configuration write and a sample, carrier or tap beat taken while its copy is in flight
-     - the order is free. The transfer uses either the old or the new image, never part of each. Several writes travel
-       as separate copies, so a transfer can meet an image that holds only some of them. Software that needs one step
-       changes the registers while ``ENABLE`` or ``UPDATE_EN`` is 0, or while the stream is paused
+     - the order is free. The transfer uses either the old or the new image, never part of each, except that a
+       sample's count can use the new ``SYMBOL_LEN`` while its ``GAIN``, ``ENABLE`` and ``LOOP_DELAY`` are old (Symbol
+       count and bank swap). Several writes travel as separate copies, so a transfer can meet an image that holds only
+       some of them. Software that needs one step changes the registers while ``ENABLE`` or ``UPDATE_EN`` is 0, or
+       while the stream is paused
    * - configuration write followed by a ``TAP`` or ``SWAP`` access
      - the order is free, since the access can reach the core before the copy. Software that needs the new
        configuration first waits 11 ``pclk`` cycles after the write
@@ -514,13 +538,13 @@ clock.
        * The APB registers keep their values and ``ERROR`` keeps its bits. The core takes a full configuration copy
          after the reset. ``STATUS``, ``SWAP_COUNT`` and ``SYMBOL_COUNT`` read 0 from the third ``pclk`` edge after
          ``rst_n`` asserts at the latest, until a snapshot arrives from the ready core. Error events raised in the last
-         snapshot period before the reset can be lost.
+         12 ``pclk`` cycles before the reset can be lost.
        * A ``TAP`` or ``SWAP`` access outstanding when ``rst_n`` asserts ends with ``apb_pslverr``. Only an access whose
-         answer reaches the ``pclk`` side within two ``pclk`` edges of the assertion can still end OKAY, and its effect
-         is then lost to the clearing. An access started while the ``pclk`` side sees the core in reset also ends with
-         ``apb_pslverr``. That lasts until up to four ``pclk`` edges after the core's synchronized reset releases, which
-         is two ``clk`` edges after ``rst_n`` rises. One started later waits until ``CORE_READY``. Accesses to the
-         ``pclk`` registers are not affected.
+         answer reaches the ``pclk`` side within two ``pclk`` edges of the assertion can still end OKAY, at the latest
+         at the fourth ``pclk`` edge after the assertion, and its effect is then lost to the clearing. An access
+         started while the ``pclk`` side sees the core in reset also ends with ``apb_pslverr``. That lasts until up to
+         four ``pclk`` edges after the core's synchronized reset releases, which is two ``clk`` edges after ``rst_n``
+         rises. One started later waits until ``CORE_READY``. Accesses to the ``pclk`` registers are not affected.
    * - ``presetn`` alone
      - * ``apb_pready`` and ``apb_pslverr`` are low while ``presetn`` is asserted, and a transfer in progress is
          abandoned. A transfer whose access phase is still driven when the slave leaves reset, two ``pclk`` edges
@@ -535,10 +559,11 @@ clock.
          swap is pending is discarded without an error, and further beats are accepted and discarded. An
          ``rx_tlast`` that does not fit the default ``SYMBOL_LEN`` sets ``RX_TLAST``.
        * APB's ownership of the shadow bank and its pending swap are dropped and the bank is refreshed. The order is
-         free for a swap whose boundary falls within the first three ``clk`` edges after the assertion, which may still
-         be carried out. A ``TAP`` write in flight may still reach the shadow bank, and the refresh then undoes it.
+         free for a swap whose sample with count ``SYMBOL_LEN`` − 2 is taken within the first three ``clk`` edges after
+         the assertion, which may still be carried out. A ``TAP`` write in flight may still reach the shadow bank,
+         and the refresh then undoes it.
        * Error events that the core raises during the APB reset are reported in ``ERROR`` after it. One raised in
-         the last few ``pclk`` cycles before the assertion may be reported after it or lost.
+         the last 12 ``pclk`` cycles before the assertion may be reported after it or lost.
        * ``CORE_READY`` stays 1.
    * - both
      - as both of the above. The core becomes ready only once ``presetn`` has also been released and a copy of the

@@ -203,9 +203,9 @@ row below for a phase happens once per phase, on the edge given.
      - ``rx_data_q`` and ``rx_last_q`` capture the sample. ``GAIN``, ``ENABLE`` and ``LOOP_DELAY`` are captured with it.
        ``rx_tready`` falls.
    * - t + 1
-     - The first cancellation stage takes e[n] from the head of the estimate queue, which pops. The sample count is
-       updated and, when the sample has count ``SYMBOL_LEN`` − 2 and a swap is pending, the active bank changes. The tap
-       memory address register holds word 0.
+     - The first cancellation stage takes e[n] from the head of the estimate queue, which pops. The sample's count is
+       set from the previous sample's count with the ``SYMBOL_LEN`` held at this edge and, when it is ``SYMBOL_LEN`` − 2
+       and a swap is pending, the active bank changes. The tap memory address register holds word 0.
    * - t + 1 + p
      - The tap memory address register holds word p of the active bank.
    * - t + 2
@@ -317,8 +317,9 @@ reading it is dropped and tried again.
 Tap update and bank swap
 ------------------------
 
-* The update owns the shadow bank from a packet's first used beat until its swap. Each used beat is written into its
-  lane's field of shadow word 16 + p with the bit mask, where p = 11 − (k mod 12) for tap k.
+* The update owns the shadow bank from a packet's first used beat until its swap, or until it is released without
+  one. Each used beat is written into its lane's field of shadow word 16 + p with the bit mask, where
+  p = 11 − (k mod 12) for tap k.
 * After ``tap_tlast`` of a good packet, the update forms h'[k] for every word p from the active word p (snooped when a
   round reads it, or read directly while no round runs) and the staged word 16 + p, and writes word p of the shadow bank.
   The swap is then pending.
@@ -335,14 +336,17 @@ residual. After a good packet's ``tap_tlast`` the engine works through words 0 t
 active word p, which it takes from a round's read of word p when one happens, and otherwise reads directly while no round
 reads the bank. It then reads shadow word 16 + p and writes h' = sat(h + staged, 12) to shadow word p. The swap becomes
 pending after word 11. Each word takes 7 cycles when it reads the active word itself. At the full sample rate the
-rounds occupy the active bank, and each word waits for the round that reads it. The write-back then takes about 160
-cycles from ``tap_tlast``, against 87 cycles when no round runs.
+rounds occupy the active bank, and each word waits for the round that reads it. The write-back then takes the time that
+the interface specification gives (Tap stream), against 87 cycles when no round runs.
 
 A refresh copies active word p to shadow word p for p = 0 to 11, in the same order and with the same snooping. It follows
 every swap, a dropped packet or a cleared ``UPDATE_EN`` while the update owns the bank, and ``apb_in_reset`` while APB
 owns it. Clearing ``UPDATE_EN`` during a write-back restarts it as a refresh from word 0. A staging write can overtake a
-refresh, so a new packet can stage its beats while the shadow words 0 to 11 are still being refreshed. ``TAP`` and
-``SWAP`` accesses wait while a refresh is requested or running and while the banks are cleared.
+refresh, so a new packet can stage its beats while the shadow words 0 to 11 are still being refreshed. A drop leaves
+words 0 to 11 as they were, since staging writes go to words 16 and up, so a packet dropped while the update owns the
+bank requests a refresh only when none is requested or running, and the refresh under way serves it. ``TAP`` and
+``SWAP`` accesses wait while a refresh is requested or running and while the banks are cleared, so an access waits for
+at most one refresh.
 
 After a core reset both banks are written with zeros, words 0 to 11, in 12 cycles, and ``tap_clear_done`` rises.
 
@@ -467,23 +471,23 @@ Normal operation
 
 A write to a configuration register completes with no wait state and leaves a copy pending. When the channel is idle
 the whole register set is loaded into the holding registers and sent. A write that arrives while a copy is in flight is
-carried by the next copy. Counted from the synchronizer depths of both handshakes, the core shows a new value at most 9
-``pclk`` cycles after the write.
+carried by the next copy. The interface specification (Configuration copy) gives the time that a new value takes to
+reach the core.
 
 ``TAP`` and ``SWAP`` accesses hold ``apb_pready`` low until the core answers. A swap request is an access like a ``TAP``
 write and never part of the configuration copy, so a core reset discards it with the rest of the access.
 
 Error events from the core are collected in ``error_pending_q`` between snapshots and travel with the next one, so that
-no event is lost. The ``ERROR`` bits are sticky on ``pclk``. Counted from the synchronizer depths, status and counts
-reach the ``pclk`` registers at most 11 ``pclk`` cycles after a change.
+no event is lost. The ``ERROR`` bits are sticky on ``pclk``. The interface specification (Registers) gives the time
+that status and counts take to reach the ``pclk`` registers.
 
 Resets
 ~~~~~~
 
 Each reset reaches the other domain through a flag that asserts asynchronously (``u_core_reset_flag`` on ``pclk``,
 ``u_apb_reset_flag`` on ``clk``) and is synchronized again (``u_core_reset_sync``, ``u_apb_reset_sync``) before any
-logic uses it. The ``pclk`` side sees the core in reset from at most two ``pclk`` edges after ``rst_n`` asserts until up
-to four ``pclk`` edges after the synchronized core reset releases.
+logic uses it. The ``pclk`` side sees the core in reset over the window that the interface specification gives
+(Resets).
 
 * An access that is outstanding when the ``pclk`` side sees the core in reset, or that starts while it does, ends with
   ``apb_pslverr`` and its request is withdrawn. An access in the first ``pclk`` cycles after ``rst_n`` releases is
