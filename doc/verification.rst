@@ -251,7 +251,9 @@ so the history stays as a core reset leaves it.
        ``drop_refresh_wait`` sends three runs of 200 packets of 4 and 5 beats, each owning the bank until it is dropped
        at its ``tap_tlast``, and posts a ``TAP`` read, a ``SWAP`` and a ``TAP`` write into them. Each access must end
        within 100 wait states, which allows one refresh and the usual wait states, and with the response that the
-       ownership at that moment gives
+       ownership at that moment gives. Then a single packet of 4 beats is dropped on a core with no refresh under way
+       and samples at the full rate, and a ``TAP`` read posted at its ``tap_tlast`` must take at least half a refresh
+       (34 wait states) more than the same read on an idle core, and no more than 100
      - R7
    * - ``test=ownership``
      - a one-tap APB edit after a swap changes that tap alone. ``SWAP`` with no owner and while a swap is pending is
@@ -329,19 +331,20 @@ Every run checks the start-up time after each rise of ``rst_n``: ``rx_tready`` a
 The bench reads ``LANES`` from ``ID`` and stops with a failure if the case files were written for another tap count.
 Estimation settings after an APB reset are checked by readback only, because no case file uses the defaults.
 
-Generated traffic comes from ``$urandom`` seeded by ``+seed=N`` (1 when absent). The twelve runs take 5.8 s together in
-Verilator on the full RTL (``rtl_simulation_s`` of ``signoff run --only bench,coverage``), of which ``tap_race`` takes
-2.3 s, against the limit of 40 s.
+Generated traffic comes from ``$urandom`` seeded by ``+seed=N`` (1 when absent). The twelve runs take 5.4 s together in
+Verilator on the full RTL (``rtl_simulation_s`` of ``signoff run --only design,bench,mutants,coverage``), against the
+limit of 40 s. Verilator's own log gives a wall time of 2.3 s for ``tap_race``.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-We run the mutant check with its own draw and with ``--seed 2``, and the coverage check, on the RTL with the runs above
-other than ``tap_race``, which came later (``signoff run signoff/kinver_ec.toml --only mutants,coverage,bench``, with
-and without ``--seed 2``, signoff 1.6d). The figures before are those of commit ae8c606, with ten runs and no start-up
-check. The figures after are those of commit e275be3. Both sets predate the RTL change of c01cc7b and the ``tap_race``
-run. The release run r23 and the signed-off run r26 passed the mutant and coverage checks on the current RTL, each with
-86.7% of the mutants killed (90.0% in control logic), 99.8% of lines and 98.9% of branches covered.
+We run the mutant check with its own draw, and the coverage check, on the RTL with all twelve runs above
+(``signoff run signoff/kinver_ec.toml --only design,bench,mutants,coverage``, signoff 1.6d). The latest run was made on
+commit a33343d with the single drop of ``drop_refresh_wait`` added to the bench. It caught 86.7% of the mutants (90.0% in
+control logic) and covered 99.76% of lines and 98.92% of branches. The figures before are those of the same command on
+commit a33343d without that check. The draw with ``--seed 2`` was last run on commit e275be3, before the RTL change of
+c01cc7b and the ``tap_race`` run. It caught 27 of 30 mutants with 1 more proved equivalent, and 19 of 20 in control
+logic with 1 more set aside, against bars of 26 and 14.
 
 .. list-table::
    :header-rows: 1
@@ -359,33 +362,29 @@ run. The release run r23 and the signed-off run r26 passed the mutant and covera
      - 17 of 20 caught
      - 18 of 20 caught
      - 14 of 20
-   * - mutants, all modules (seed 2)
-     - 27 of 30 caught, 1 more proved equivalent
-     - 27 of 30 caught, 1 more proved equivalent
-     - 26 of 30
-   * - mutants, control logic (seed 2)
-     - 18 of 20 caught, 1 more set aside
-     - 19 of 20 caught, 1 more set aside
-     - 14 of 20
    * - lines
-     - 99.76% (1,249 of 1,252)
-     - 99.76% (1,249 of 1,252)
+     - 99.76% (1,247 of 1,250)
+     - 99.76% (1,247 of 1,250)
      - 90%
    * - branches
      - 98.92% (458 of 463)
      - 98.92% (458 of 463)
      - 90%
 
-Two survivors of commit ae8c606 are caught now:
+Three mutants that once survived are caught now:
 
 * Control mutant 99 of the own draw passes ``rst_n`` straight through ``u_core_reset_sync`` in ``func``. Every core
   reset then ends two edges early, and the start-up check sees the readies rise with edge 514.
 * Control mutant 108 of seed 2 holds the copy request of ``kec_cdc`` for one ``pclk`` cycle only. At the nominal clocks
   the core still sees every request, but with ``clk`` at 46.3 ns most requests fall between two ``clk`` edges, and
   ``test=slow_core`` sees outputs computed with a stale ``GAIN``.
+* Control mutant 102 of the own draw requests no refresh when a packet dropped for its length releases the bank that
+  the update owned. The drop changes no word of the shadow taps, so only the wait of an APB access shows it. In
+  ``test=update`` the ``TAP`` read at the single drop then ends after 8 wait states, as on an idle core, against 69
+  without the mutant.
 
-The survivors left are listed below. All but one are equivalent to the design in ``func`` mode, for the reasons given.
-The tool proves none of them within its time limit.
+The survivors left are listed below, those of seed 2 from commit e275be3. All but one are equivalent to the design in
+``func`` mode, for the reasons given. The tool proves none of them within its time limit.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +406,7 @@ The tool proves none of them within its time limit.
      - ``kec_lane``: bit 26 of the real accumulator input inverted in lane 3
      - the bit is inverted in all 12 phases, which adds 12 × 2^26, a multiple of 2^27, and the lane sum reads the
        accumulator only after phase 11
-   * - own, all 24
+   * - own, all 6
      - ``kec_tap_update``: a refused ``TAP`` access loads the read word into ``access_rdata_q`` instead of 0
      - the APB slave returns 0 for every access that ends with ``apb_pslverr``, and each good read loads the register
        again

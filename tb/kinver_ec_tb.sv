@@ -1744,6 +1744,7 @@ module kinver_ec_tb;
   // 200 packets lasts about 900 cycles, so an access held until the drops stop waits about 400 pclk cycles.
   localparam int DROP_PACKETS = 200;
   localparam int DROP_WAIT_LIMIT = 100;
+  localparam real REFRESH_CLK_CYCLES = 160.0;
 
   task automatic test_drop_refresh_wait();
     logic [23:0] set [MAX_TAPS];
@@ -1755,6 +1756,8 @@ module kinver_ec_tb;
     int seen;
     int index;
     int waits;
+    int idle_waits;
+    int refresh_waits;
     string what;
 
     errors_before = error_count;
@@ -1817,6 +1820,36 @@ module kinver_ec_tb;
     end
 
     read_taps(taps_now, "shadow after the dropped packets");
+
+    // single drop against an idle core
+    // At LOOP_DELAY 2 a packet of 4 beats owns the bank from beat 2 and is dropped at beat 3, which starts a refresh
+    // of about 160 clk cycles at the full sample rate (68 pclk cycles). A TAP read posted at that beat reaches the core
+    // within a few pclk cycles, so it must wait at least half the refresh longer than on an idle core.
+    wait_cycles(400);
+    index = $urandom_range(taps - 1);
+    apb_timed(1'b0, ADDR_TAP + 12'(4 * index), 32'h0, data, slave_error, idle_waits);
+    if (slave_error || data != tap_register(taps_now[index]))
+      report_error($sformatf("TAP[%0d] read on an idle core returned 0x%08h with PSLVERR %0d", index, data,
+                             slave_error));
+
+    base = beat_loaded;
+    push_random_packet(4, 600);
+    beat_run = 1'b1;
+    beat_wait(base + 4, 200);
+    apb_timed(1'b0, ADDR_TAP + 12'(4 * index), 32'h0, data, slave_error, waits);
+    refresh_waits = int'(REFRESH_CLK_CYCLES * clk_period_ns / 20.0);
+    $display("drop_refresh_wait: TAP read at a single drop, %0d wait states, %0d on an idle core", waits, idle_waits);
+    if (waits < idle_waits + refresh_waits / 2 || waits > DROP_WAIT_LIMIT)
+      report_error($sformatf("TAP read at a single drop: %0d wait states, expected %0d to %0d", waits,
+                             idle_waits + refresh_waits / 2, DROP_WAIT_LIMIT));
+    if (slave_error || data != tap_register(taps_now[index]))
+      report_error($sformatf("TAP[%0d] read at a single drop returned 0x%08h with PSLVERR %0d", index, data,
+                             slave_error));
+    wait_error_bit(ERROR_TAP_PACKET, 100, "single packet of 4 beats");
+    clear_errors();
+    sequence_verdict(errors_before, "drop_refresh_wait", {"a packet dropped while the update owns the bank must ",
+                                     "start a refresh, and a TAP access waits for it"});
+
     traffic_on = 1'b0;
     rx_drain(4000);
   endtask
