@@ -62,7 +62,7 @@ if {$violations > 0} {
     set cut [string last / $pin]
     set iterm [[$block findInst [string range $pin 0 [expr {$cut - 1}]]] findITerm [string range $pin [expr {$cut + 1}] end]]
     lassign [$iterm getAvgXY] ok x y
-    set diode [odb::dbInst_create $block $diode_master ${stage}_pin_diode_$index]
+    set diode [odb::dbInst_create $block $diode_master pin_diode_${stage}_$index]
     $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect [$iterm getNet]
