@@ -479,6 +479,14 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# SETUP SIZING
+# repair_design drives its fanout trees with drive-1 buffers. With the RTL of 53830eb one such tree
+# held a lane product path at -0.03 ns on placement estimates (run r35), 1.53 ns below the best
+# stage, against the 1.3 ns of the stage balance. Cells on paths under the margin are sized up,
+# with no new buffers, before the clock tree is built.
+repair_timing -setup -setup_margin $place_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose

@@ -8,8 +8,8 @@ file mkdir $view_dir
 # ABSTRACT
 # write_abstract_lef gives the pins and the supply straps as they are placed, but its bloated
 # obstructions stop at the last shape, short of the east edge, and cover the pins themselves.
-# They are replaced by the whole outline on every layer that the block uses, less each pin and
-# its spacing, so that the chip reaches the pins and TopMetal2 stays free.
+# They are replaced by the whole outline on every layer that the block uses, less each pin, so
+# that the chip reaches the pins from the edge and TopMetal2 stays free.
 proc free_rectangles {die holes} {
   lassign $die left bottom right top
   set holes [lmap hole $holes {
@@ -73,21 +73,14 @@ if {$view eq "lef"} {
   close $stream
   file delete $raw_lef
 
-  # A pin is cleared by its layer's spacing on every side but the one that faces into the
-  # block, where its own wire continues under the obstruction.
-  lassign $die die_left die_bottom die_right die_top
+  # Only the pin itself is cleared. The router can run a pin's own wire beside the pin, within
+  # its spacing (run r35: a Metal2 jog of bin_tdata[23] 0.16 um east of its pin), so a clearance
+  # there would leave that wire outside the obstruction.
   set holes [dict create]
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        set spacing [$layer getSpacing]
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
-        dict lappend holes [$layer getName] [list \
-          [expr {$right == $die_right ? $left : $left - $spacing}] \
-          [expr {$top == $die_top ? $bottom : $bottom - $spacing}] \
-          [expr {$left == $die_left ? $right : $right + $spacing}] \
-          [expr {$bottom == $die_bottom ? $top : $top + $spacing}]]
+        dict lappend holes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
