@@ -342,9 +342,9 @@ We run the mutant check with its own draw, and the coverage check, on the RTL wi
 (``signoff run signoff/kinver_ec.toml --only design,bench,mutants,coverage``, signoff 1.6d). The latest run was made on
 commit a33343d with the single drop of ``drop_refresh_wait`` added to the bench. It caught 86.7% of the mutants (90.0% in
 control logic) and covered 99.76% of lines and 98.92% of branches. The figures before are those of the same command on
-commit a33343d without that check. The draw with ``--seed 2`` was last run on commit e275be3, before the RTL change of
-c01cc7b and the ``tap_race`` run. It caught 27 of 30 mutants with 1 more proved equivalent, and 19 of 20 in control
-logic with 1 more set aside, against bars of 26 and 14.
+commit a33343d without that check. The draw with ``--seed 2`` (``--only design,bench,mutants --seed 2``) was run on
+commit 4e9b777. It caught 27 of 30 mutants with 1 more proved equivalent, and 19 of 20 in control logic with 1 more
+set aside, against bars of 26 and 14, as on commit e275be3 before the later RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +383,7 @@ Three mutants that once survived are caught now:
   ``test=update`` the ``TAP`` read at the single drop then ends after 8 wait states, as on an idle core, against 69
   without the mutant.
 
-The survivors left are listed below, those of seed 2 from commit e275be3. All but one are equivalent to the design in
+The survivors left are listed below. All but one are equivalent to the design in
 ``func`` mode, for the reasons given. The tool proves none of them within its time limit.
 
 .. list-table::
@@ -414,8 +414,8 @@ The survivors left are listed below, those of seed 2 from commit e275be3. All bu
      - ``kec_tap_update``: bank A enabled in every cycle
      - the extra reads fall in cycles with no command and no round read for that memory, and no capture uses them,
        for the reason given for all 12
-   * - own, control 109; seed 2, all 28 and control 92
-     - ``kec_cdc``: ``status_request_q`` without reset. ``kec_lane``: ``history_q[10]`` of lane 0 without reset.
+   * - own, control 109; seed 2, all 29 and control 92
+     - ``kec_cdc``: ``status_request_q`` without reset. ``kec_lane``: ``history_q`` of lane 0 without reset.
        ``kec_cancel``: ``result_valid_q`` without reset
      - each register loads its reset value from a register that is held in reset, at every clock edge of the reset,
        and in ``func`` a synchronized reset spans at least two edges. The history clock is open during reset. In

@@ -444,7 +444,60 @@ the run reached it.
      - 0
      - 
      - 
+   * - r34
+     - the mended RTL (four port defects) on the flow of b0ea3bc, ``make finish views THREADS=8`` and ``signoff run``:
+       setup +0.21 ns and hold -0.04 ns extracted before the ECO; sign-off fails on one antenna (``net15311``, Metal4
+       206 against 200, diodes 90 um from the pin), on ``apb_reset`` with the old bench and on the record
+     - GDS, ``signoff`` run
+     - +0.253 (sign-off; +0.21 before the ECO)
+     - 0 (sign-off)
+     - +0.104 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 764,352 (sign-off)
+   * - r34b
+     - r34 taken on from the ECO with a diode placed from each pin still in violation (commit a3e2ddf): one pin diode,
+       no violation; sign-off antenna, slack and routing pass
+     - GDS
+     - +0.253 (sign-off)
+     - 0
+     - +0.104 (sign-off)
+     - 0
+     - 
+     - 
+   * - r35
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of a33343d: placement and tree identical (md5)
+       to r34's; sign-off stops reading the netlist at the pin diode's name ``7_eco_pin_diode_0``; with the diode
+       renamed in a copy of its database, the checks that read the netlist pass. Project checks fail on the placed
+       stage balance (1.532 ns), scan shift (the same name) and the abstract (a pin's own jog in its spacing)
+     - GDS, ``signoff`` run
+     - +0.253 (sign-off; +0.21 before the ECO)
+     - 0 (sign-off)
+     - +0.104 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 764,341 (sign-off)
+   * - r37
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of 33f7d8e (pin diodes renamed); stopped in
+       detailed routing once r35's balance and abstract faults were known
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - r38
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of 7489afc (placement sizing, the abstract
+       clearing the pins alone): ``SIGNOFF PASS``, 28 passed; every project check passes; release 1.3
+     - GDS, ``signoff`` run
+     - +0.453 (sign-off; +0.27 before the ECO)
+     - 0 (sign-off)
+     - +0.094 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 764,467 (sign-off)
 
 Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of run
-r32 (release 1.2, run A), drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``.
-``signoff.csv`` holds the main figures of r32 (release 1.2, run A), written by ``signoff run --record``.
+r38 (release 1.3), drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``.
+``signoff.csv`` holds the main figures of r38 (release 1.3), written by ``signoff run --record``.
