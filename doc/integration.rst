@@ -7,9 +7,9 @@ bin streams of the transform engine. Configuration, clocks, resets and scan ente
 own power grid on TopMetal1 and leaves TopMetal2 to the chip. What the block does at its ports is given in the interface
 specification (Kinver-EC interface).
 
-The figures below that come from a layout stand together in the table of run figures at the end, from release 1.2
-(run r32, run A, with the clock tree grown from the floorplan), beside those of run r26, the signed-off run of
-release 1.1. The items still open are listed on the project's front page under Open items.
+The figures below that come from a layout stand together in the table of run figures at the end, from run r38, the
+signed-off layout with the mended ports, beside those of run r32 (release 1.2, run A). The items still open are listed
+on the project's front page under Open items.
 
 Hand-off views
 --------------
@@ -38,8 +38,9 @@ reads the abstract and the GDS back together.
      - ``pin_order.txt``, the file that the floorplan script reads
 
 The abstract has every signal pin where it is placed and VDD and VSS as the TopMetal1 straps. It obstructs Metal1 to
-Metal5 and TopMetal1 across the whole block, except at each pin and its spacing, so the chip can route over the block on
-TopMetal2 only.
+Metal5 and TopMetal1 across the whole block, except at the pin shapes themselves, so the chip reaches each pin from the
+block's edge and can route over the block on TopMetal2 only. A pin's own wire can run beside the pin within its
+spacing, so the obstruction abuts the pin's sides.
 
 The netlist, the parasitics and the SDC files give the block's flat timing, and read without the database they reproduce
 its worst slack at both corners. The SDC files are the project's constraints as read on the final layout, with the
@@ -61,10 +62,10 @@ views":
 * Clock to output is the latest arrival at the corner, and the fast model gives that figure for hold too.
 
 Sign-off timing of the chip should therefore read the block flat from the netlist, parasitics and SDC, or leave the
-margin that the run record gives at the block's inputs. On the views of run r32 (``make compare-models``) the netlist,
-SPEF and SDC gave the database's own worst slacks at both corners (within 2 ps), and the models read port slacks from
-0.04 ns below to 0.24 ns above the flat block's at the inputs, and from 0.09 ns below to 0.14 ns above at the outputs
-(r29: -0.03 to +0.24 and -0.09 to +0.14 ns).
+margin that the run record gives at the block's inputs. On the views of run r38 (``make compare-models``) the netlist,
+SPEF and SDC gave the database's own worst slacks at both corners (within 1 ps), and the models read port slacks from
+0.03 ns below to 0.22 ns above the flat block's at the inputs, and from 0.09 ns below to 0.14 ns above at the outputs
+(r32: within 2 ps, -0.04 to +0.24 and -0.09 to +0.14 ns).
 
 Outline and pins
 ----------------
@@ -405,9 +406,9 @@ estimates:
 Run figures
 -----------
 
-These figures come from the finished layout of release 1.2, run r32 (commit 748edec, the run record "r31 read register
-steps in the tree", and its report excerpt), with release 1.1's run r26 in brackets where it differs. Clock latency is the delay
-from the clock pin to the register clock pins.
+These figures come from the finished layout of run r38 (commit 7489afc, the run record "r34 Port defects mended and
+laid out again", and its report excerpt), with release 1.2's run r32 in brackets where it differs. Clock latency is the
+delay from the clock pin to the register clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -419,58 +420,59 @@ from the clock pin to the register clock pins.
      - fast
      - source
    * - ``clk`` latency, mean over all ``clk`` registers (the port budgets' reference)
-     - 1.83 ns (3.32)
-     - 1.18 ns (2.14)
-     - 0.81 ns (1.46)
+     - 1.83 ns
+     - 1.18 ns
+     - 0.81 ns
      - sign-off clocks
    * - ``clk`` late arrival at registers and memories, minimum, mean and maximum
-     - 1.51, 1.89, 3.80 ns (2.83, 3.37, 4.27)
+     - 1.43, 1.89, 2.65 ns (1.51, 1.89, 3.80)
      -
-     - 0.70, 0.87, 1.70 ns (1.20, 1.60, 2.04)
+     - 0.68, 0.87, 1.20 ns (0.70, 0.87, 1.70)
      - own clock report
-   * - ``clk`` spread over the registers, less the 248 behind the read register steps (224 by the tree, 24 by the tree
-       and the ECO; each listed by the clock report with its offset, up to +1.96 ns)
-     - 0.27 ns
+   * - ``clk`` spread over the registers, less the 248 behind the read register steps (all 248 by the tree, where r32
+       had 224 by the tree and 24 by the tree and the ECO; each listed by the clock report with its offset, up to
+       +0.79 ns, r32 +1.96 ns)
+     - 0.24 ns (0.27)
      -
-     - 0.12 ns
+     - 0.11 ns (0.12)
      - own clock report
    * - ``clk`` memory clock pins from the lane registers' mean (window 0.5 ns)
-     - 0.29 to 0.34 ns ahead (0.25 to 0.44)
+     - 0.23 to 0.42 ns ahead (0.29 to 0.34)
      -
-     - 0.12 to 0.16 ns ahead (0.08 to 0.24)
+     - 0.12 to 0.18 ns ahead (0.12 to 0.16)
      - own clock report
    * - ``clk`` port registers, worst distance from the mean (limit 0.5 ns)
-     - 0.177 ns, worst over the corners (0.300)
+     - 0.181 ns, worst over the corners (0.177)
      -
      -
      - sign-off clocks
    * - ``pclk`` late arrival at registers, minimum, mean and maximum
-     - 1.18, 1.27, 1.44 ns (1.34, 1.42, 1.55)
+     - 1.13, 1.21, 1.27 ns (1.18, 1.27, 1.44)
      -
-     - 0.50, 0.54, 0.61 ns (0.57, 0.61, 0.67)
+     - 0.47, 0.51, 0.54 ns (0.50, 0.54, 0.61)
      - own clock report
    * - ``pclk`` skew over registers
-     - 0.26 ns (0.21)
+     - 0.15 ns (0.26)
      -
-     - 0.11 ns (0.10)
+     - 0.07 ns (0.11)
      - own clock report
    * - clock slew at register clock pins
      -
-     - 131 ps (112)
+     - 113 ps (131)
      -
-     - sign-off
+     - sign-off clocks
    * - setup WNS, ``func``
-     - +0.385 ns (+0.214)
-     - +1.99 ns (+1.85)
-     - +2.72 ns
+     - +0.453 ns (+0.385)
+     - +2.00 ns (+1.99)
+     - +2.73 ns (+2.72)
      - sign-off slack
    * - hold WNS, ``func``
-     - +0.322 ns (+0.201)
-     - +0.183 ns (+0.169)
-     - +0.107 ns (+0.066)
+     - +0.317 ns (+0.322)
+     - +0.169 ns (+0.183)
+     - +0.094 ns (+0.107)
      - sign-off slack
    * - ``shift``, worst setup and hold WNS over the corners
-     - +2.40 ns, +0.107 ns (+1.91, +0.066)
+     - +2.21 ns, +0.094 ns (+2.40, +0.107)
      -
      -
      - sign-off slack
@@ -486,16 +488,16 @@ from the clock pin to the register clock pins.
      - sign-off electrical
    * - power on the bench workload
      -
-     - 45.4 mW (49.4)
+     - 44.9 mW (45.4)
      -
      - sign-off power
    * - static IR drop, worst rail, ideal supply on every strap
      -
-     - 0.051%, 0.62 mV (0.057%, 0.69 mV)
+     - 0.052%, 0.62 mV (0.051%, 0.62 mV)
      -
      - sign-off ir
    * - scan chain lengths, chains 0 to 7
-     - 635, 635, 635, 635, 635, 635, 635, 248
+     - 635, 635, 635, 636, 635, 635, 636, 248 (635 on chains 0 to 6)
      -
      -
      - own scan shift check

@@ -168,5 +168,7 @@ the pin step did not run.
      - 764,467 um2, 44.9 mW
 
 Not done: a second full run of 7489afc to compare finished DEFs (r34 and r35 gave identical placed and tree databases
-from two clones, and runs of this flow have repeated before); ``make compare-models`` on r38's views is in the
-integration notes only where they name r38.
+from two clones, and runs of this flow have repeated before). ``make compare-models THREADS=4`` on r38's views, run
+after the sign-off: the views' netlist, SPEF and SDC gave the database's worst slacks within 1 ps at both corners, and
+the Liberty models read port slacks from -0.033 to +0.224 ns of the flat block's at the inputs and from -0.094 to
++0.142 ns at the outputs.

@@ -102,8 +102,6 @@ Hold at the fast corner is 13 ps less than r32's (+0.094 ns against +0.107 ns).
   the order against a configuration copy (the verification notes, section "Mutants and coverage").
 - `duplicates --change` listed small repeats in earlier changes (the ladder query in `flow/clock_tree.tcl` and
   `flow/place.tcl`, the memory-read loops in `flow/place.tcl`); they were not refactored.
-- The integration notes' figures of the hand-off views come from r38 where they say so; release 1.2's views (r32)
-  were the last compared with `make compare-models` unless the notes name r38.
 
 ## Release
 
@@ -116,9 +114,9 @@ release 1.0 the tag `v1.0` on commit 631a6a1 (run r23, not signed off).
 The hand-off views come from `make views` on the finished database and are not committed: GDS with the kit's memory
 layouts, an abstract LEF, Liberty models at the slow and fast corners, the netlist with and without supply pins, SPEF at
 the slow and fast extraction corners, the SDC of both modes and the pin-order file. The integration notes (Kinver-EC
-integration notes) describe them. `make compare-models` on the views of run r32 (release 1.2, run A) gave the
-database's worst slacks again from the views' netlist, SPEF and SDC at both corners (within 2 ps), and Liberty models
-within -0.09 to +0.24 ns of the flat block's port slacks.
+integration notes) describe them. `make compare-models` on the views of run r38 gave the database's worst slacks again
+from the views' netlist, SPEF and SDC at both corners (within 1 ps), and Liberty models within -0.09 to +0.22 ns of the
+flat block's port slacks (r32: within 2 ps, -0.09 to +0.24 ns).
 
 ## Using the repository
 
@@ -134,7 +132,7 @@ pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make signoff` | everything from a clean build, then `signoff run signoff/kinver_ec.toml` and the project's checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's checks: floorplan, fanout, clock gating, stage balance, clock tree, scan shift, four-state reset, latency, hand-off abstract against the GDS |
 | `make selftests` | each of those checks shown to fail on a bad input |
-| `make compare-models` | time each Liberty view against the flat block (run r32, release 1.2) |
+| `make compare-models` | time each Liberty view against the flat block (run r38, release 1.3) |
 | `make model-cases` | regenerate the vectors in `tests/cases/` from the reference model |
 | `make pin-table` | rewrite the pin table of the integration notes from the floorplan database |
 
