@@ -167,8 +167,11 @@ the pin step did not run.
      - 764,341 um2, 45.0 mW (r34)
      - 764,467 um2, 44.9 mW
 
-Not done: a second full run of 7489afc to compare finished DEFs (r34 and r35 gave identical placed and tree databases
-from two clones, and runs of this flow have repeated before). ``make compare-models THREADS=4`` on r38's views, run
+Run r39 repeated r38: ``make signoff THREADS=8`` in a fresh clone of 1a2a533 (7489afc with r38's ``runs/signoff.csv``
+and documents), 05:38 to 06:50 UTC. Every stage database from placement to ``8_final.odb`` and the finished DEF are
+identical (md5) to r38's; the two GDS files differ in bytes and were not compared further. Sign-off gave
+``SIGNOFF PASS kinver_ec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, with its ``record`` check
+passing 20 of 20 against r38's figures, and every project check passed. ``make compare-models THREADS=4`` on r38's views, run
 after the sign-off: the views' netlist, SPEF and SDC gave the database's worst slacks within 1 ps at both corners, and
 the Liberty models read port slacks from -0.033 to +0.224 ns of the flat block's at the inputs and from -0.094 to
 +0.142 ns at the outputs.

@@ -497,6 +497,17 @@ the run reached it.
      - 0
      - 0 (sign-off DRC)
      - 764,467 (sign-off)
+   * - r39
+     - ``make signoff THREADS=8`` in a fresh clone of 1a2a533 (r38's ``runs/signoff.csv``): every stage database and
+       the finished DEF identical (md5) to r38's; ``SIGNOFF PASS``, 29 passed, record check 20 of 20; every project
+       check passes
+     - GDS, ``signoff`` run
+     - +0.453 (sign-off)
+     - 0 (sign-off)
+     - +0.094 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 764,467 (sign-off)
 
 Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of run
 r38 (release 1.3), drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``.

@@ -23,7 +23,11 @@ commit 7489afc, 04:27 to 05:36 UTC on 2026-12-22, gave `SIGNOFF PASS kinver_ec: 
 and `STEP` of its transfer, dropped packets no longer hold off `TAP` and `SWAP` accesses, and a new `SYMBOL_LEN` counts
 from the next sample. Each has a bench sequence that fails on the RTL of release 1.2 and passes now (run record "r34
 Port defects mended and laid out again"). Release 1.3 is the tag `v1.3` on 7489afc. `.ci/run` passed on 7489afc with
-an empty HOME (13 passed).
+an empty HOME (13 passed). Run r39, `make signoff THREADS=8` in a fresh clone of 1a2a533 (7489afc with r38's
+`runs/signoff.csv` and documents), 05:38 to 06:50 UTC, repeated r38: every stage database and the finished DEF
+identical (md5; the GDS files differ in bytes, not compared further), `SIGNOFF PASS kinver_ec: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults` with its `record` check passing 20 of 20 against r38's figures, and
+every project check passed (exit 0).
 
 - **Closed:** the four port defects, laid out and signed off (r38); the specification's repairs (interface
   specification and plan); release 1.2 (runs r32 and r33, tag `v1.2`), release 1.1 (run r26, tag `v1.1`) and release
@@ -70,7 +74,7 @@ after scan and 361,396 um2 of memories at 54% starting utilization (run r13, com
 | latency and throughput goals of the limits file | as locked | pass | pass | `signoff` goals |
 
 The figures of r38 come from its sign-off and project checks (`make -k checks SCAN_STAGE=8_final`) and, for setup
-before the ECO, from its ECO log. The excerpt is `runs/r38_signoff.txt`, and r32's is `runs/r32_signoff.txt`. Every
+before the ECO, from its ECO log. The excerpts are `runs/r38_signoff.txt` and `runs/r39_signoff.txt`, and r32's is `runs/r32_signoff.txt`. Every
 figure of r32 is met on r38, and sign-off setup at the slow corner (+0.453 ns) is no worse than r32's (+0.385 ns).
 Hold at the fast corner is 13 ps less than r32's (+0.094 ns against +0.107 ns).
 
