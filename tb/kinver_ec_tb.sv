@@ -2839,6 +2839,84 @@ module kinver_ec_tb;
     rx_drain(4000);
     if (swaps_seen != seen + 1)
       report_error("no swap at the first boundary after a core reset");
+
+    test_reset_cut_packet();
+  endtask
+
+  // TAP PACKET CUT BY A CORE RESET
+  // The rest of the cut packet is taken off the queue, so that the next beats open a good packet. Its tap_tlast must
+  // stop the stream at that edge, although the first beat of the packet behind it is already offered.
+  task automatic test_reset_cut_packet();
+    logic [23:0] set [MAX_TAPS];
+    int cuts [3] = '{1, 37, 300};
+    int errors_before;
+    int base;
+    int first;
+    int seen;
+    int start;
+    string rule;
+
+    errors_before = error_count;
+    rule = "a good packet after a packet cut by rst_n must stop the tap stream at its tap_tlast";
+    traffic_on = 1'b0;
+    rx_drain(4000);
+    fresh_core();
+    configure(1'b1, 1'b1, 3, 'h3A0, 3, 32);
+    random_set(set, 300);
+    install_taps(set);
+    reset_checks = 1'b1;
+    traffic_amplitude = 1000;
+    traffic_on = 1'b1;
+    rx_run = 1'b1;
+
+    foreach (cuts[i]) begin
+      // packet cut after its first beats
+      base = beat_loaded;
+      push_random_packet(512, 600);
+      beat_stop_at = base + cuts[i];
+      beat_run = 1'b1;
+      beat_wait(base + cuts[i], 4000);
+      wait_cycles(2);
+      core_reset_pulse();
+      beat_loaded = beat_index;
+      beat_stop_at = BEAT_MAX;
+
+      // good packet with the next one right behind it
+      first = beat_loaded;
+      push_random_packet(512, 600);
+      push_random_packet(512, 600);
+      expect_update_of_packet(first);
+      seen = swaps_seen;
+
+      // port just after tap_tlast
+      start = cycle;
+      @(negedge clk);
+      while (!(tap_tvalid && tap_tready && tap_tlast)) begin
+        @(negedge clk);
+        if (cycle - start > 4000)
+          fail("the good packet after a core reset never ended");
+      end
+      @(negedge clk);
+      if (tap_tready)
+        report_error($sformatf("cut after %0d beats by rst_n: tap_tready high after the tap_tlast of the next packet",
+                               cuts[i]));
+      @(negedge clk);
+      if (beat_index != first + 512)
+        report_error($sformatf("cut after %0d beats by rst_n: a beat taken in the cycle after the next tap_tlast",
+                               cuts[i]));
+      $display("reset_cut_packet: packet cut after %0d beats", cuts[i]);
+      sequence_verdict(errors_before, "reset_cut_packet", rule);
+
+      // both updates through their swaps
+      wait_swap_or_report(seen + 1, 4000, "update after a core reset");
+      expect_update_of_packet(first + 512);
+      beat_wait(first + 1024, 4000);
+      wait_swap_or_report(seen + 2, 4000, "second update after a core reset");
+    end
+    sequence_verdict(errors_before, "reset_cut_packet", rule);
+
+    traffic_on = 1'b0;
+    rx_drain(4000);
   endtask
 
   // APB RESET
@@ -3269,6 +3347,7 @@ module kinver_ec_tb;
       "drop_refresh_wait":       test_drop_refresh_wait();
       "symbol_length_change":    test_symbol_length_change();
       "tlast_clear_same_edge":   test_tlast_clear_same_edge();
+      "reset_cut_packet":        test_reset_cut_packet();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
