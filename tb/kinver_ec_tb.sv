@@ -3204,6 +3204,98 @@ module kinver_ec_tb;
     status_expect(32'h3, 32'h1F, "STATUS after the swap: bank B active");
     apb_expect(ADDR_SWAP_COUNT, 32'h1, 32'hFFFF_FFFF, "SWAP_COUNT after one swap");
     apb_expect(ADDR_TAP + 12'h4, 32'h0ABC_0DEF, 32'hFFFF_FFFF, "TAP[1] refreshed from the new active bank");
+    test_copy_latency();
+  endtask
+
+  // CONFIGURATION COPY LATENCY
+  // With APB owning the shadow bank and no packet, tap_tready follows UPDATE_EN one clk edge after the copy lands,
+  // so it shows when each copy reaches the core. Every write of CTRL follows the previous one by a gap that grows
+  // by one pclk cycle per round, so that the writes meet every phase of the request and acknowledge handshake.
+  localparam int COPY_ROUNDS = 24;
+  localparam int COPY_FIRST_GAP = 21;
+
+  int unsigned tap_ready_changes = 0;
+  realtime     tap_ready_change_time = 0;
+
+  always @(tap_tready) begin
+    tap_ready_changes++;
+    tap_ready_change_time = $realtime;
+  end
+
+  task automatic test_copy_latency();
+    logic [31:0] data;
+    int errors_before;
+    int gap;
+    int changes_before;
+    int waited;
+    bit update;
+    realtime setup_edge;
+    realtime write_end;
+    realtime latency;
+    realtime latency_limit;
+    realtime latency_largest;
+
+    errors_before = error_count;
+    streams_idle();
+    if (beat_index != beat_loaded || tap_tvalid)
+      fail("copy_latency needs the tap stream empty");
+    apb_write(ADDR_CTRL, 32'h0);
+    settle_config();
+
+    // refresh after an earlier swap
+    waited = 0;
+    while (!tap_tready && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!tap_tready)
+      report_error("tap_tready low with UPDATE_EN 0 and no packet");
+
+    // APB takes the bank with the tap it already holds
+    changes_before = tap_ready_changes;
+    apb_read(ADDR_TAP, data);
+    apb_write(ADDR_TAP, data);
+    status_expect(32'h1 << STATUS_APB_OWNS, 32'h1 << STATUS_APB_OWNS, "APB owns the shadow bank");
+    if (tap_ready_changes != changes_before)
+      report_error("tap_tready changed at a TAP write with UPDATE_EN 0");
+    sequence_verdict(errors_before, "copy_latency", "tap_tready must stay high while UPDATE_EN is 0");
+
+    // UPDATE_EN set, then cleared, in each round
+    latency_limit = 3.0 * PCLK_PERIOD_NS + clk_period_ns;
+    latency_largest = 0;
+    update = 1'b0;
+    for (int round = 0; round < COPY_ROUNDS; round++) begin
+      gap = COPY_FIRST_GAP + round;
+      for (int i = 0; i < 2; i++) begin
+        update = !update;
+        changes_before = tap_ready_changes;
+        apb_write(ADDR_CTRL, {30'b0, update, 1'b0});
+        setup_edge = apb_start_time + PCLK_PERIOD_NS / 2.0;
+        write_end = $realtime - PCLK_PERIOD_NS / 2.0;
+        repeat (gap - 1) @(posedge pclk);
+
+        latency = tap_ready_change_time - write_end;
+        if (tap_ready_changes == changes_before) begin
+          report_error($sformatf("round %0d, gap %0d: tap_tready did not follow UPDATE_EN %0d", round, gap, update));
+        end else begin
+          if (tap_ready_changes != changes_before + 1 || tap_tready == update)
+            report_error($sformatf("round %0d, gap %0d: tap_tready changed %0d times and is %0d after UPDATE_EN %0d",
+                                   round, gap, tap_ready_changes - changes_before, tap_tready, update));
+          if (tap_ready_change_time < setup_edge)
+            report_error($sformatf("round %0d, gap %0d: tap_tready changed %0.2f ns before the setup phase", round,
+                                   gap, setup_edge - tap_ready_change_time));
+          if (latency > latency_largest)
+            latency_largest = latency;
+          if (latency > latency_limit)
+            report_error($sformatf("round %0d, gap %0d: latency %0.2f ns for UPDATE_EN %0d, limit %0.2f ns", round,
+                                   gap, latency, update, latency_limit));
+        end
+      end
+    end
+
+    $display("copy_latency: largest latency %0.2f ns over %0d writes, limit %0.2f ns", latency_largest,
+             2 * COPY_ROUNDS, latency_limit);
+    sequence_verdict(errors_before, "copy_latency", "a configuration copy must land within 3 pclk cycles of its write");
   endtask
 
   // SLOW CORE CLOCK
@@ -3269,6 +3361,7 @@ module kinver_ec_tb;
       "drop_refresh_wait":       test_drop_refresh_wait();
       "symbol_length_change":    test_symbol_length_change();
       "tlast_clear_same_edge":   test_tlast_clear_same_edge();
+      "copy_latency":            test_copy_latency();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
