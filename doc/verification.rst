@@ -299,7 +299,10 @@ so the history stays as a core reset leaves it.
        ``TAP`` write and a ``SWAP``. An access started before the reset may end OKAY only within two ``pclk`` edges of
        it. ``rst_n`` between edges t + 2 and t + 3 of a sample gives no output sample. A pending swap is discarded.
        During a long reset ``STATUS`` and the counts read 0 while ``ERROR`` keeps its bits, and afterwards new taps
-       swapped in at the first boundary (``SYMBOL_LEN`` 4) meet a cleared history
+       swapped in at the first boundary (``SYMBOL_LEN`` 4) meet a cleared history. Last, ``reset_cut_packet`` cuts a
+       tap packet with ``rst_n`` after 1, 37 and 300 beats have been taken. The good packet sent after the reset, with
+       the first beat of another packet offered right behind it, must bring ``tap_tready`` low at the edge of its
+       ``tap_tlast``, and no beat may be taken in the next cycle. Both packets then apply with their swaps
      - R5, R6, S1, S6
    * - ``test=apb_reset``
      - ``presetn`` while APB owns the shadow bank with a swap pending, ``presetn`` two ``pclk`` cycles after a
@@ -316,17 +319,22 @@ so the history stays as a core reset leaves it.
      - reset values, read and write of every field, ranges, partial strobes, unmapped and unaligned addresses,
        every single-bit alias of a register outside the map, ``TAP[TAPS]``, writes to read-only registers, bits outside
        fields, ``SWAP`` of 0, a ``SWAP`` read with bit 0 set on ``apb_pwdata``, ``STATUS`` fields and write 1 to clear
-       on each ``ERROR`` bit
-     - register map
+       on each ``ERROR`` bit. Last, ``copy_latency`` lets APB own the shadow bank with ``UPDATE_EN`` 0 and writes
+       ``CTRL`` 48 times, setting and clearing ``UPDATE_EN``. Each write starts 21 to 44 ``pclk`` cycles after the
+       previous one ended, one cycle more per round, so the writes meet every phase of the copy handshake.
+       ``tap_tready`` must change exactly once for each write, not before its setup phase and no later than 3 ``pclk``
+       cycles and one ``clk`` period (68.51 ns) after its end, since the copy lands within 3 ``pclk`` cycles and
+       ``tap_tready`` is a register. The run prints the largest delay seen
+     - register map, configuration copy
    * - ``test=slow_core``
      - ``clk`` at 46.3 ns, slower than ``pclk``, from the first core reset on. A tap set is installed with a swap and
        read back from the refreshed shadow bank, then five ``GAIN`` writes are each followed by 24 samples checked
        against the reference. Each change gets 200 ``pclk`` cycles, because the copy takes longer at this ratio
      - clock crossings
 
-The five sequences named above are called at the end of their host runs, and each can also be run alone with its own
+The seven sequences named above are called at the end of their host runs, and each can also be run alone with its own
 name (``+test=update_clear_after_last``, ``+test=tlast_clear_same_edge``, ``+test=held_beat_state``,
-``+test=drop_refresh_wait`` and ``+test=symbol_length_change``). A sequence that finds an error ends the run with
+``+test=drop_refresh_wait``, ``+test=symbol_length_change``, ``+test=reset_cut_packet`` and ``+test=copy_latency``). A sequence that finds an error ends the run with
 ``BENCH FAIL`` and the rule that it checks. ``tlast_clear_same_edge`` does so after its last round, so that every
 failing round is listed, and the others at once.
 
@@ -397,6 +405,20 @@ Three mutants that once survived are caught now:
   the update owned. The drop changes no word of the shadow taps, so only the wait of an APB access shows it. In
   ``test=update`` the ``TAP`` read at the single drop then ends after 8 wait states, as on an idle core, against 69
   without the mutant.
+
+Two one-line faults made by hand, outside the tool's draws, are each caught by one sequence. We built the bench of
+commit b5301e1 with the tool's Verilator options on a copy of the RTL with the fault, and ran all twelve runs and the
+seven sequences alone.
+
+* ``kec_tap_update`` without the reset of ``accept_index_q``, the tap port's beat count. A core reset in mid-packet
+  leaves the count where it stood, so the first good packet after the reset does not stop the stream at its
+  ``tap_tlast``, and a beat of the next packet is taken in the following cycle. ``reset_cut_packet`` fails at its first
+  cut (1 beat), alone and in ``test=core_reset``. Every other run passes.
+* ``kec_cdc`` with ``copy_start`` as ``copy_pending_q & !copy_loaded_q | !copy_request_q & !copy_acknowledge &
+  !core_in_reset``. Copies then run without a write, and a write that arrives after the core has taken the copy in
+  flight waits for the next one. ``copy_latency`` sees 13 of its 48 writes land late alone (up to 190.96 ns) and 12 in
+  ``test=registers`` (up to 192.29 ns), against 68.51 ns. Every other run passes. On the RTL the largest delay is
+  53.90 ns alone and 54.01 ns in ``test=registers``.
 
 The survivors are listed below: in r43's own draw mutants 0, 6, 12 and 22 of all modules, and none in control logic;
 the rows of control 108 and 109 are of the own draw on a33343d, seed-2 mutant 17 of the draw on 4e9b777, and the
