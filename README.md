@@ -31,6 +31,15 @@ after it; r43 ran the bench with it. Placement sizing may rebuffer, with a 0.6 n
 each memory output buffer on the nearest free row site above the foot of the tap memory columns (e02cf84); the run
 record gives the runs r40 and r42 that called for them.
 
+The bench of b5301e1 adds two sequences, each written against a one-line fault of the RTL that every earlier run
+passed (the verification notes, section "Mutants and coverage"). `reset_cut_packet` (host run `core_reset`) cuts a tap
+packet with `rst_n` and checks that the next good packet stops the stream at its `tap_tlast`. `copy_latency` (host run
+`registers`) times 48 `CTRL` writes at `tap_tready` against the copy bound of 3 `pclk` cycles, and the largest delay
+on the RTL is 54.01 ns against 68.51 ns. Each fails on its fault and passes on the RTL, which is unchanged.
+`.ci/run` passed on b5301e1 in a fresh clone with an empty HOME (13 passed, 0 failed), with the own mutant draw at 26
+of 30 and 20 of 20 in control logic, lines 99.76% and branches 98.92%, as on r43. The layout and sign-off figures
+below are r43's, since the RTL and the flow are those of e02cf84; a full sign-off run of b5301e1 is not recorded here.
+
 Run r44, `make signoff THREADS=8` in a fresh clone of f862f7a, repeated r43: every stage database and the finished DEF
 identical (md5), `SIGNOFF PASS kinver_ec: 29 passed`, record check 20 of 20, every project check passing.
 
