@@ -572,6 +572,16 @@ the run reached it.
      - 0
      - 0 (sign-off DRC)
      - 769,741 (sign-off)
+   * - r45
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of b5301e1 (bench with ``reset_cut_packet``
+       and ``copy_latency``): ``SIGNOFF PASS``, 28 passed, sign-off figures equal to r43's; every project check passes
+     - GDS, ``signoff`` run
+     - +0.416 (sign-off)
+     - 0 (sign-off)
+     - +0.116 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 769,741 (sign-off)
 
 Records of each run are in the files beside this one. The layout picture ``layout.png`` is the finished layout of run
 r43, drawn by ``scripts/layout_picture.py``, and the report excerpts are ``*.txt``.

@@ -37,8 +37,12 @@ packet with `rst_n` and checks that the next good packet stops the stream at its
 `registers`) times 48 `CTRL` writes at `tap_tready` against the copy bound of 3 `pclk` cycles, and the largest delay
 on the RTL is 54.01 ns against 68.51 ns. Each fails on its fault and passes on the RTL, which is unchanged.
 `.ci/run` passed on b5301e1 in a fresh clone with an empty HOME (13 passed, 0 failed), with the own mutant draw at 26
-of 30 and 20 of 20 in control logic, lines 99.76% and branches 98.92%, as on r43. The layout and sign-off figures
-below are r43's, since the RTL and the flow are those of e02cf84; a full sign-off run of b5301e1 is not recorded here.
+of 30 and 20 of 20 in control logic, lines 99.76% and branches 98.92%, as on r43. Run r45, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a fresh clone of b5301e1, 14:43 to 16:54 UTC on 2026-12-23, gave `SIGNOFF PASS kinver_ec: 28
+passed` with both sequences in its bench, gate-level and mutant runs, and every project check passed. Its sign-off
+figures equal r43's (setup +0.416 ns, hold +0.116 ns, 45.1 mW, 40,478 cells), its `runs/signoff.csv` is the one
+committed, and its own mutant draw caught 26 of 30 and 20 of 20 (excerpt `runs/r45_signoff.txt`). The table below
+stays r43's.
 
 Run r44, `make signoff THREADS=8` in a fresh clone of f862f7a, repeated r43: every stage database and the finished DEF
 identical (md5), `SIGNOFF PASS kinver_ec: 29 passed`, record check 20 of 20, every project check passing.
