@@ -354,8 +354,8 @@ Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
 We run the mutant check with its own draw, and the coverage check, on the RTL with all twelve runs above. The latest
-run is sign-off run r43 (``make signoff`` on commit e02cf84: the RTL of f8f3544 and the bench with
-``tlast_clear_same_edge``). It caught 26 of 30 mutants and 20 of 20 in control logic, and covered 99.76% of lines
+run is sign-off run r45 (``make signoff`` on commit b5301e1, the bench with ``reset_cut_packet`` and
+``copy_latency``), which gave the figures of r43 (commit e02cf84) again. It caught 26 of 30 mutants and 20 of 20 in control logic, and covered 99.76% of lines
 (1,250 of 1,253) and 98.92% of branches (459 of 464). The draw follows the RTL, so after f8f3544 it holds mutants in the
 new packet end of ``kec_tap_update``: control mutant 98 (``packet_end`` never set) is caught by ``test=ownership``.
 The two columns before it are ``signoff run signoff/kinver_ec.toml --only design,bench,mutants,coverage`` (signoff
