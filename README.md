@@ -51,7 +51,7 @@ Run r38 (release 1.3, commit 7489afc) is kept in the table for comparison. Its R
 at the tap and sample ports (commit 53830eb), each with a bench sequence that fails on the RTL of release 1.2 (run
 record "r34 Port defects mended and laid out again").
 
-- **Closed:** the tap packet end at a clear of `UPDATE_EN`, laid out and signed off (r43); the placed stage balance
+- **Closed:** bench sequences for the two faults of the tap port's beat count reset and the configuration copy start, each failing on its fault (r45, b5301e1, run record "r45 Bench sequences for two port-visible faults"); the tap packet end at a clear of `UPDATE_EN`, laid out and signed off (r43); the placed stage balance
   (1.098 ns on r43, from 1.340 ns on r40); the refresh wait while a packet stages, given in the interface specification
   (54a2b24); the four port defects (r38); the specification's repairs (interface specification and plan); release 1.3
   (r38, tag `v1.3`), release 1.2 (runs r32 and r33, tag `v1.2`), release 1.1 (run r26, tag `v1.1`) and release 1.0 (run
